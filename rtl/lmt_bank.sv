@@ -4,6 +4,7 @@
 
 module lmt_bank
   import lmt_pkg::*;
+  import lmt_ecc_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -46,5 +47,81 @@ module lmt_bank
   input  logic [3:0]                scan_in,
   output logic [3:0]                scan_out
 );
+
+  // ==========================================================================
+  // Reset distribution
+  // ==========================================================================
+
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // ==========================================================================
+  // Update encode
+  // ==========================================================================
+
+  // Every update is encoded and given its injected errors here, once for both
+  // sub-banks. A partial update removes the injection from its bytes again at
+  // its read grant and applies it to the read-modify-write word instead.
+  logic [WORD_W-1:0] upd_encoded;
+  logic [WORD_W-1:0] upd_word;
+
+  lmt_ecc_encode u_update_encode (
+    .entry (upd_data),
+    .word  (upd_encoded)
+  );
+
+  assign upd_word = upd_encoded ^ inject_mask(upd_inject);
+
+  // ==========================================================================
+  // Sub-banks
+  // ==========================================================================
+
+  logic [CLIENTS-1:0] sub_req_valid [2];
+  logic [1:0]         sub_upd_valid;
+  logic [1:0]         sub_clear_done;
+
+  // sub-bank steering
+  assign sub_req_valid[0] = req_valid & ~req_sub;
+  assign sub_req_valid[1] = req_valid & req_sub;
+  assign sub_upd_valid[0] = upd_valid & ~upd_sub;
+  assign sub_upd_valid[1] = upd_valid & upd_sub;
+
+  for (genvar sub = 0; sub < 2; sub++) begin : g_subbank
+    lmt_subbank u_subbank (
+      .clk               (clk),
+      .rst_n             (reset_n),
+      .scan_en           (scan_en),
+      .req_valid         (sub_req_valid[sub]),
+      .req_row           (req_row),
+      .req_tag           (req_tag),
+      .req_rsvd          (req_rsvd),
+      .req_credit        (req_credit[sub*CLIENTS +: CLIENTS]),
+      .notice_valid      (notice_valid[sub]),
+      .notice_client     (notice_client[sub*3 +: 3]),
+      .pop_valid         (pop_valid[sub]),
+      .pop_client        (pop_client[sub*3 +: 3]),
+      .rsp_tag           (rsp_tag[sub*TAG_W +: TAG_W]),
+      .rsp_data          (rsp_data[sub*WORD_W +: WORD_W]),
+      .upd_valid         (sub_upd_valid[sub]),
+      .upd_row           (upd_row),
+      .upd_word          (upd_word),
+      .upd_mask          (upd_mask),
+      .upd_inject        (upd_inject),
+      .upd_credit        (upd_credit[sub]),
+      .scrub_interval    (scrub_interval),
+      .err_corrected     (err_corrected[sub]),
+      .err_uncorrectable (err_uncorrectable[sub]),
+      .err_row           (err_row[sub*ROW_W +: ROW_W]),
+      .clear_done        (sub_clear_done[sub])
+    );
+  end
+
+  assign clear_done = &sub_clear_done;
+
+  // chains are stitched after synthesis
+  assign scan_out = '0;
 
 endmodule

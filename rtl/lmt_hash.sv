@@ -28,7 +28,7 @@ module lmt_hash
   endfunction
 
   // Key bits that feed one fold bit
-  function automatic logic [KEY_W-1:0] fold_mask(input int fold_bit);
+  function automatic logic [KEY_W-1:0] fold_mask(input logic [$clog2(SEED_W)-1:0] fold_bit);
     logic [SEED_W-1:0] column;
     logic [KEY_W-1:0]  mask;
     for (int position = 0; position < KEY_W; position++) begin

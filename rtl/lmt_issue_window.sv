@@ -127,31 +127,36 @@ module lmt_issue_window
     end
   end
 
-  // Age order, one register per pair; older[i][j] is set when entry i was
+  // Age order, one register per pair. older[i][j] is set when entry i was
   // written before entry j.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_age_row
-    for (genvar j = 0; j < ENTRIES; j++) begin : g_age_column
-      if (i < j) begin : g_register
-        always_ff @(posedge clk) begin
-          if (!rst_n) begin
-            older[i][j] <= 1'b0;
-          end else if (write_slot[j]) begin
-            older[i][j] <= 1'b1;
-          end else if (write_slot[i]) begin
-            older[i][j] <= 1'b0;
-          end
+    assign older[i][i] = 1'b0;
+    for (genvar j = i + 1; j < ENTRIES; j++) begin : g_age_column
+      logic pair_order;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          pair_order <= 1'b0;
+        end else if (write_slot[j]) begin
+          pair_order <= 1'b1;
+        end else if (write_slot[i]) begin
+          pair_order <= 1'b0;
         end
-      end else if (i > j) begin : g_mirror
-        assign older[i][j] = !older[j][i];
-      end else begin : g_diagonal
-        assign older[i][j] = 1'b0;
       end
+
+      assign older[i][j] = pair_order;
+      assign older[j][i] = !pair_order;
     end
   end
 
   // entry fields
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic entry_clk;
+    logic                entry_clk;
+    logic [INDEX_W-1:0]  index_q;
+    logic [SUBBANKS-1:0] subbank_q;
+    logic [TAG_W-1:0]    tag_q;
+    logic                count_q;
+    logic                rsvd_q;
 
     lmt_clock_gate u_gate (
       .clk         (clk),
@@ -162,19 +167,25 @@ module lmt_issue_window
 
     always_ff @(posedge entry_clk) begin
       if (!rst_n) begin
-        entry_index[i]   <= '0;
-        entry_subbank[i] <= '0;
-        entry_tag[i]     <= '0;
-        entry_count[i]   <= 1'b0;
-        entry_rsvd[i]    <= 1'b0;
+        index_q   <= '0;
+        subbank_q <= '0;
+        tag_q     <= '0;
+        count_q   <= 1'b0;
+        rsvd_q    <= 1'b0;
       end else begin
-        entry_index[i]   <= write_index;
-        entry_subbank[i] <= write_subbank;
-        entry_tag[i]     <= write_tag;
-        entry_count[i]   <= write_count;
-        entry_rsvd[i]    <= write_rsvd;
+        index_q   <= write_index;
+        subbank_q <= write_subbank;
+        tag_q     <= write_tag;
+        count_q   <= write_count;
+        rsvd_q    <= write_rsvd;
       end
     end
+
+    assign entry_index[i]   = index_q;
+    assign entry_subbank[i] = subbank_q;
+    assign entry_tag[i]     = tag_q;
+    assign entry_count[i]   = count_q;
+    assign entry_rsvd[i]    = rsvd_q;
   end
 
 endmodule

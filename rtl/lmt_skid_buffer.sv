@@ -18,61 +18,68 @@ module lmt_skid_buffer #(
   output logic [WIDTH-1:0] head_data
 );
 
-  logic [1:0]       valid;
-  logic [1:0]       valid_next;
-  logic             write_pointer;
-  logic             read_pointer;
-  logic [WIDTH-1:0] slot_data [2];
+  logic             head_clk;
+  logic             spill_clk;
+  logic             head_write;
+  logic             spill_write;
+  logic             spill_valid;
+  logic             head_valid_next;
+  logic             spill_valid_next;
+  logic [WIDTH-1:0] spill_data;
 
-  // occupancy
-  always_comb begin
-    valid_next = valid;
-    if (pop) begin
-      valid_next[read_pointer] = 1'b0;
-    end
-    if (push) begin
-      valid_next[write_pointer] = 1'b1;
-    end
-  end
+  // The head register feeds the hash directly. The spill entry moves into it
+  // on a pop, so no read multiplexer sits in front of the hash.
+  assign head_write       = (pop && (spill_valid || push)) || (push && !head_valid);
+  assign spill_write      = push && head_valid && !(pop && !spill_valid);
+  assign head_valid_next  = push || spill_valid || (head_valid && !pop);
+  assign spill_valid_next = (spill_valid && !pop) || spill_write;
 
   // Room resets low and rises one cycle after the local reset ends, so no
   // transfer can be taken while the buffer is still in reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid         <= '0;
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
-      room          <= 1'b0;
+      head_valid  <= 1'b0;
+      spill_valid <= 1'b0;
+      room        <= 1'b0;
     end else begin
-      valid         <= valid_next;
-      write_pointer <= write_pointer ^ push;
-      read_pointer  <= read_pointer ^ pop;
-      room          <= !(valid_next[0] && valid_next[1]);
+      head_valid  <= head_valid_next;
+      spill_valid <= spill_valid_next;
+      room        <= !spill_valid_next;
     end
   end
 
-  // data slots
-  for (genvar k = 0; k < 2; k++) begin : g_slot
-    logic slot_clk;
+  // head entry
+  lmt_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-    lmt_clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((push && write_pointer == 1'(k)) || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      if (!rst_n) begin
-        slot_data[k] <= '0;
-      end else begin
-        slot_data[k] <= push_data;
-      end
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      head_data <= '0;
+    end else if (spill_valid) begin
+      head_data <= spill_data;
+    end else begin
+      head_data <= push_data;
     end
   end
 
-  // head
-  assign head_valid = valid[read_pointer];
-  assign head_data  = slot_data[read_pointer];
+  // spill entry
+  lmt_clock_gate u_spill_gate (
+    .clk         (clk),
+    .enable      (spill_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (spill_clk)
+  );
+
+  always_ff @(posedge spill_clk) begin
+    if (!rst_n) begin
+      spill_data <= '0;
+    end else begin
+      spill_data <= push_data;
+    end
+  end
 
 endmodule

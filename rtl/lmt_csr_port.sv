@@ -1,0 +1,95 @@
+// ============================================================================
+// lmt_csr_port.sv : register port handshake on the register clock
+// ============================================================================
+
+module lmt_csr_port (
+  input  logic        reg_clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // register port
+  input  logic        csr_req,
+  input  logic        csr_we,
+  input  logic [15:2] csr_addr,
+  input  logic [31:0] csr_wdata,
+  output logic        csr_ack,
+  output logic [31:0] csr_rdata,
+
+  // crossing to the register file
+  output logic        request,
+  output logic        hold_we,
+  output logic [15:2] hold_addr,
+  output logic [31:0] hold_wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] read_data
+);
+
+  logic rst_n_local;
+  logic acknowledged;
+  logic ack_pulse;
+  logic idle;
+  logic start;
+  logic finish;
+  logic hold_clk;
+
+  // reset distribution
+  always_ff @(posedge reg_clk) begin
+    rst_n_local <= rst_n;
+  end
+
+  // ==========================================================================
+  // Four-phase handshake
+  // ==========================================================================
+
+  lmt_sync u_acknowledge_sync (
+    .clk   (reg_clk),
+    .rst_n (rst_n_local),
+    .d     (acknowledge),
+    .q     (acknowledged)
+  );
+
+  // A new transfer starts only once the previous acknowledge has fallen. The
+  // raw reset input gates the start, so that no transfer begins at the edge
+  // where either reset takes effect.
+  assign idle   = !request && !acknowledged && !ack_pulse;
+  assign start  = csr_req && idle && rst_n;
+  assign finish = request && acknowledged;
+
+  always_ff @(posedge reg_clk) begin
+    if (!rst_n_local) begin
+      request   <= 1'b0;
+      ack_pulse <= 1'b0;
+      csr_rdata <= '0;
+    end else begin
+      request   <= start || (request && !finish);
+      ack_pulse <= finish;
+      csr_rdata <= finish ? read_data : '0;
+    end
+  end
+
+  assign csr_ack = ack_pulse && rst_n;
+
+  // ==========================================================================
+  // Held request
+  // ==========================================================================
+
+  lmt_clock_gate u_gate (
+    .clk         (reg_clk),
+    .enable      (start || !rst_n_local),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (!rst_n_local) begin
+      hold_we    <= 1'b0;
+      hold_addr  <= '0;
+      hold_wdata <= '0;
+    end else begin
+      hold_we    <= csr_we;
+      hold_addr  <= csr_addr;
+      hold_wdata <= csr_wdata;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1772 @@
+// ============================================================================
+// lmt_tile_tb.sv : self-checking testbench of the lookup-memory tile
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module lmt_tile_tb;
+
+  import lmt_ref_model::*;
+
+  // ==========================================================================
+  // Bench limits
+  // ==========================================================================
+
+  localparam int  RESET_CYCLES      = 16;
+  localparam int  REG_RESET_CYCLES  = 8;
+  localparam real REG_PERIOD        = 5.0;
+  localparam real REG_PHASE         = 0.35;
+  localparam int  LATENCY_TARGET    = 13;
+  localparam real THROUGHPUT_TARGET = 6.0;
+  localparam int  WORKLOAD_CYCLES   = 4000;
+  localparam int  PERMUTATION_CYCLES = 2048;
+  localparam int  MAX_ERRORS        = 20;
+  localparam int  PLANTED_ROWS      = 24;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real    clk_period;
+  logic   clk;
+  logic   reg_clk;
+  logic   rst_n;
+  logic   reg_rst_n;
+  longint cycle;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.0;
+    clk = 1'b0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #(REG_PHASE);
+    forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+  end
+
+  initial cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic [7:0]    lk_req_valid;
+  logic [7:0]    lk_req_ready;
+  logic [511:0]  lk_req_key;
+  logic [47:0]   lk_req_tag;
+  logic [23:0]   lk_req_op;
+  logic [7:0]    lk_req_count;
+  logic [7:0]    lk_rsp_valid;
+  logic [47:0]   lk_rsp_tag;
+  logic [1023:0] lk_rsp_data;
+  logic          upd_tvalid;
+  logic          upd_tready;
+  logic [159:0]  upd_tdata;
+  logic          csr_req;
+  logic          csr_we;
+  logic [15:0]   csr_addr;
+  logic [31:0]   csr_wdata;
+  logic          csr_ack;
+  logic [31:0]   csr_rdata;
+  logic          scan_en;
+  logic [23:0]   scan_in;
+  logic [23:0]   scan_out;
+
+  lmt_tile dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .lk_req_valid (lk_req_valid),
+    .lk_req_ready (lk_req_ready),
+    .lk_req_key   (lk_req_key),
+    .lk_req_tag   (lk_req_tag),
+    .lk_req_op    (lk_req_op),
+    .lk_req_count (lk_req_count),
+    .lk_rsp_valid (lk_rsp_valid),
+    .lk_rsp_tag   (lk_rsp_tag),
+    .lk_rsp_data  (lk_rsp_data),
+    .upd_tvalid   (upd_tvalid),
+    .upd_tready   (upd_tready),
+    .upd_tdata    (upd_tdata),
+    .csr_req      (csr_req),
+    .csr_we       (csr_we),
+    .csr_addr     (csr_addr),
+    .csr_wdata    (csr_wdata),
+    .csr_ack      (csr_ack),
+    .csr_rdata    (csr_rdata),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Models and verdict
+  // ==========================================================================
+
+  lmt_table     table_model;
+  lmt_registers regs;
+  string        test;
+  int           errors;
+  bit           bench_armed;
+  longint       watchdog_cycles;
+
+  initial begin
+    table_model     = new();
+    regs            = new();
+    errors          = 0;
+    bench_armed     = 1'b0;
+    watchdog_cycles = 40000;
+  end
+
+  task automatic finish_bench();
+    $display("summary: test %s, %0d cycles, %0d lookups answered, %0d updates applied, %0d errors",
+             test, cycle, answered_lookups, updates_applied, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test);
+    $finish;
+  endtask
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  always @(posedge clk)
+    if (errors >= MAX_ERRORS)
+      finish_bench();
+
+  initial begin
+    #1;
+    forever begin
+      repeat (1000) @(posedge clk);
+      if (cycle > watchdog_cycles) begin
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test, cycle));
+        finish_bench();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Lookup scoreboard
+  // ==========================================================================
+
+  typedef struct {
+    logic        valid;
+    logic [2:0]  op;
+    logic [63:0] key;
+    int          index;
+    longint      accepted;
+  } request_t;
+
+  typedef struct {
+    logic [2:0]  op;
+    logic [63:0] key;
+    longint      not_before;
+  } directed_t;
+
+  typedef struct {
+    int         client;
+    int         index;
+    longint     accepted;
+    logic [7:0] status;
+    entry_t     entry;
+  } observation_t;
+
+  request_t     outstanding [CLIENTS][TAGS];
+  directed_t    directed [CLIENTS][$];
+  observation_t observations [$];
+  bit           observe;
+  int           pending_lookups;
+  longint       accepted_lookups;
+  longint       answered_lookups;
+  longint       client_accepts [CLIENTS];
+  int           last_latency;
+  longint       ready_allowed_cycle;
+  longint       core_release_cycle;
+
+  initial begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      for (int t = 0; t < TAGS; t++)
+        outstanding[c][t].valid = 1'b0;
+      client_accepts[c] = 0;
+    end
+    observe             = 1'b0;
+    pending_lookups     = 0;
+    accepted_lookups    = 0;
+    answered_lookups    = 0;
+    last_latency        = 0;
+    ready_allowed_cycle = 0;
+    core_release_cycle  = 0;
+  end
+
+  function automatic void discard_outstanding();
+    for (int c = 0; c < CLIENTS; c++)
+      for (int t = 0; t < TAGS; t++)
+        outstanding[c][t].valid = 1'b0;
+    pending_lookups = 0;
+  endfunction
+
+  function automatic void accept_lookup(int c);
+    request_t   request;
+    logic [5:0] tag;
+    tag              = lk_req_tag[c*6 +: 6];
+    request.valid    = 1'b1;
+    request.op       = lk_req_op[c*3 +: 3];
+    request.key      = lk_req_key[c*64 +: 64];
+    request.index    = int'(lookup_index(request.op, request.key, regs.seed[request.op[1:0]]));
+    request.accepted = cycle;
+    if (bench_armed && !rst_n)
+      fail($sformatf("client %0d lookup accepted while rst_n is asserted", c));
+    if (bench_armed && rst_n && cycle < ready_allowed_cycle)
+      fail($sformatf("client %0d lookup accepted %0d cycles after reset release, before the table clear can finish",
+                     c, cycle - core_release_cycle));
+    if (outstanding[c][tag].valid)
+      fail($sformatf("bench reused client %0d tag %0d", c, tag));
+    else
+      pending_lookups++;
+    outstanding[c][tag] = request;
+    accepted_lookups++;
+    client_accepts[c]++;
+  endfunction
+
+  function automatic void check_response(int c, logic [5:0] tag, response_t seen);
+    request_t     request;
+    response_t    expected;
+    observation_t note;
+    int           version;
+    request = outstanding[c][tag];
+    if (!request.valid) begin
+      fail($sformatf("client %0d response with tag %0d that no outstanding request carries", c, tag));
+      return;
+    end
+    outstanding[c][tag].valid = 1'b0;
+    pending_lookups--;
+    answered_lookups++;
+    last_latency = int'(cycle - request.accepted - 1);
+    if (request.op >= 3'd5) begin
+      if (seen != {STATUS_RESERVED, 120'h0})
+        fail($sformatf("client %0d tag %0d reserved opcode %0d: status %02h entry %030h, expected status 04 and zero entry",
+                       c, tag, request.op, seen.status, seen.entry));
+    end else begin
+      version = table_model.match(request.index, request.accepted, seen);
+      if (version < 0) begin
+        expected = table_model.expected(request.index, request.accepted);
+        fail($sformatf("client %0d tag %0d op %0d index %03h accepted at %0d: status %02h entry %030h, expected status %02h entry %030h (or a later version, %0d kept)",
+                       c, tag, request.op, request.index, request.accepted, seen.status, seen.entry,
+                       expected.status, expected.entry, table_model.history[request.index].size()));
+      end else if (seen.status != STATUS_CLEAN) begin
+        regs.count(seen.status, request.index);
+      end
+    end
+    if (observe) begin
+      note.client   = c;
+      note.index    = request.index;
+      note.accepted = request.accepted;
+      note.status   = seen.status;
+      note.entry    = seen.entry;
+      observations.push_back(note);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Lookup traffic
+  // ==========================================================================
+
+  typedef enum int {
+    GEN_IDLE,
+    GEN_RANDOM,
+    GEN_PERMUTATION,
+    GEN_HOTSPOT,
+    GEN_LIST
+  } gen_mode_t;
+
+  gen_mode_t   gen_mode;
+  logic [7:0]  gen_clients;
+  int          gen_rate;
+  bit          gen_hashed;
+  bit          gen_reserved;
+  int          gen_shift;
+  int          gen_subbank;
+  logic [11:0] gen_list [$];
+  int          next_tag [CLIENTS];
+
+  initial begin
+    gen_mode     = GEN_IDLE;
+    gen_clients  = 8'hFF;
+    gen_rate     = 100;
+    gen_hashed   = 1'b1;
+    gen_reserved = 1'b1;
+    gen_shift    = 0;
+    gen_subbank  = 0;
+    for (int c = 0; c < CLIENTS; c++)
+      next_tag[c] = 0;
+    lk_req_valid = '0;
+    lk_req_key   = '0;
+    lk_req_tag   = '0;
+    lk_req_op    = '0;
+    lk_req_count = '0;
+  end
+
+  function automatic void generate_request(int c, output logic [2:0] op, output logic [63:0] key);
+    int choice;
+    key = {$urandom, $urandom};
+    op  = 3'd4;
+    case (gen_mode)
+      GEN_RANDOM: begin
+        choice = $urandom_range(0, 63);
+        if (gen_reserved && choice == 0)
+          op = 3'($urandom_range(5, 7));
+        else if (gen_hashed && choice >= 32)
+          op = 3'($urandom_range(0, 3));
+      end
+      GEN_PERMUTATION: key[2:0] = 3'((c + gen_shift) % SUBBANKS);
+      GEN_HOTSPOT:     key[2:0] = 3'(gen_subbank);
+      GEN_LIST:        key[11:0] = gen_list[$urandom_range(0, gen_list.size() - 1)];
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit free_tag(int c, output logic [5:0] tag);
+    for (int k = 0; k < TAGS; k++) begin
+      tag = 6'((next_tag[c] + k) % TAGS);
+      if (!outstanding[c][tag].valid)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk) begin : lookup_port
+    logic [2:0]  op;
+    logic [63:0] key;
+    logic [5:0]  tag;
+    bit          have;
+    bit          from_queue;
+
+    // responses
+    if (!rst_n)
+      discard_outstanding();
+    else if (bench_armed)
+      for (int c = 0; c < CLIENTS; c++)
+        if (lk_rsp_valid[c])
+          check_response(c, lk_rsp_tag[c*6 +: 6], lk_rsp_data[c*128 +: 128]);
+
+    // request handshakes
+    for (int c = 0; c < CLIENTS; c++)
+      if (lk_req_valid[c] && lk_req_ready[c])
+        accept_lookup(c);
+
+    // next requests, held until accepted
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (!lk_req_valid[c] || lk_req_ready[c]) begin
+        have       = 1'b0;
+        from_queue = 1'b0;
+        op         = 3'd4;
+        key        = '0;
+        if (directed[c].size() != 0) begin
+          if (cycle + 1 >= directed[c][0].not_before) begin
+            op         = directed[c][0].op;
+            key        = directed[c][0].key;
+            have       = 1'b1;
+            from_queue = 1'b1;
+          end
+        end else if (gen_mode != GEN_IDLE && gen_clients[c] && $urandom_range(1, 100) <= gen_rate) begin
+          generate_request(c, op, key);
+          have = 1'b1;
+        end
+        if (have && free_tag(c, tag)) begin
+          if (from_queue)
+            void'(directed[c].pop_front());
+          next_tag[c]                <= (int'(tag) + 1) % TAGS;
+          lk_req_valid[c]            <= 1'b1;
+          lk_req_key[c*64 +: 64]     <= key;
+          lk_req_op[c*3 +: 3]        <= op;
+          lk_req_tag[c*6 +: 6]       <= tag;
+          lk_req_count[c]            <= 1'($urandom);
+        end else begin
+          lk_req_valid[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Update stream
+  // ==========================================================================
+
+  typedef struct {
+    logic [159:0] data;
+    int           probe_client;
+  } beat_t;
+
+  beat_t       upd_queue [$];
+  beat_t       upd_current;
+  int          upd_rate;
+  longint      upd_last_offer;
+  logic [11:0] upd_list [$];
+  longint      upd_accepts;
+  longint      upd_stalls;
+  longint      updates_applied;
+  longint      upd_dropped;
+  longint      probe_update_cycle;
+
+  initial begin
+    upd_rate           = 0;
+    upd_last_offer     = 0;
+    upd_accepts        = 0;
+    upd_stalls         = 0;
+    updates_applied    = 0;
+    upd_dropped        = 0;
+    probe_update_cycle = 0;
+    upd_current.data         = '0;
+    upd_current.probe_client = -1;
+    upd_tvalid = 1'b0;
+    upd_tdata  = '0;
+  end
+
+  function automatic beat_t make_beat(logic [11:0] index, logic [14:0] mask, entry_t entry, int probe);
+    beat_t beat;
+    beat.data         = {13'($urandom), index, mask, entry};
+    beat.probe_client = probe;
+    return beat;
+  endfunction
+
+  function automatic entry_t random_entry();
+    return entry_t'({$urandom, $urandom, $urandom, $urandom});
+  endfunction
+
+  function automatic logic [14:0] random_partial_mask();
+    logic [14:0] mask;
+    do
+      mask = 15'($urandom);
+    while (mask == 15'h0 || mask == 15'h7FFF);
+    return mask;
+  endfunction
+
+  function automatic beat_t random_beat();
+    logic [11:0] index;
+    logic [14:0] mask;
+    int          choice;
+    if (upd_list.size() != 0)
+      index = upd_list[$urandom_range(0, upd_list.size() - 1)];
+    else
+      index = 12'($urandom);
+    choice = $urandom_range(0, 99);
+    if (choice < 45)
+      mask = 15'h7FFF;
+    else if (choice < 95)
+      mask = random_partial_mask();
+    else
+      mask = 15'h0;
+    return make_beat(index, mask, random_entry(), -1);
+  endfunction
+
+  function automatic void accept_update();
+    logic [11:0] index;
+    logic [14:0] mask;
+    logic [7:0]  read_status;
+    directed_t   probe;
+    index = upd_tdata[146:135];
+    mask  = upd_tdata[134:120];
+    if (bench_armed && !rst_n)
+      fail("update beat accepted while rst_n is asserted");
+    if (bench_armed && rst_n && cycle < ready_allowed_cycle)
+      fail($sformatf("update beat accepted %0d cycles after reset release, before the table clear can finish",
+                     cycle - core_release_cycle));
+    upd_accepts++;
+    if (mask == 15'h0) begin
+      upd_dropped++;
+      return;
+    end
+    read_status = table_model.update(int'(index), mask, upd_tdata[119:0], regs.inject, cycle);
+    regs.inject = '0;
+    if (read_status != STATUS_CLEAN)
+      regs.count(read_status, int'(index));
+    updates_applied++;
+    if (upd_current.probe_client >= 0) begin
+      probe_update_cycle = cycle;
+      for (int k = 0; k < 3; k++) begin
+        probe.op         = 3'd4;
+        probe.key        = {52'($urandom), index};
+        probe.not_before = cycle + VISIBILITY + k;
+        directed[upd_current.probe_client].push_back(probe);
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin : update_port
+    beat_t beat;
+    bit    have;
+    if (upd_tvalid && upd_tready)
+      accept_update();
+    if (upd_tvalid && !upd_tready)
+      upd_stalls++;
+    if (!upd_tvalid || upd_tready) begin
+      have = 1'b0;
+      if (upd_queue.size() != 0) begin
+        beat = upd_queue.pop_front();
+        have = 1'b1;
+      end else if (upd_rate != 0 && cycle - upd_last_offer >= upd_rate) begin
+        beat           = random_beat();
+        upd_last_offer = cycle;
+        have           = 1'b1;
+      end
+      if (have) begin
+        upd_current = beat;
+        upd_tvalid  <= 1'b1;
+        upd_tdata   <= beat.data;
+      end else begin
+        upd_tvalid  <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register port requester
+  // ==========================================================================
+
+  typedef struct {
+    logic        write;
+    logic [15:0] address;
+    logic [31:0] data;
+    int          ticket;
+    bit          in_reset;
+  } csr_op_t;
+
+  csr_op_t     csr_queue [$];
+  csr_op_t     csr_current;
+  bit          csr_busy;
+  bit          csr_back_to_back;
+  bit          csr_present_in_reset;
+  int          csr_tickets;
+  int          csr_finished;
+  logic [31:0] csr_result [int];
+  bit          csr_dropped [int];
+  longint      csr_start_cycle;
+
+  initial begin
+    csr_busy             = 1'b0;
+    csr_back_to_back     = 1'b0;
+    csr_present_in_reset = 1'b0;
+    csr_tickets          = 0;
+    csr_finished         = 0;
+    csr_start_cycle      = 0;
+    csr_current.ticket   = -1;
+    csr_req   = 1'b0;
+    csr_we    = 1'b0;
+    csr_addr  = '0;
+    csr_wdata = '0;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+  end
+
+  always @(posedge reg_clk) begin : register_port
+    csr_op_t op;
+    bit      was_high;
+    was_high = csr_req;
+    if (bench_armed) begin
+      if (csr_ack && !csr_req)
+        fail("csr_ack without a register request");
+      if (csr_ack && (!rst_n || !reg_rst_n))
+        fail($sformatf("csr_ack while a reset is asserted (rst_n %b, reg_rst_n %b)", rst_n, reg_rst_n));
+    end
+
+    // The requester sits in the register domain, so its own reset drops a
+    // transfer that it had started before the reset.
+    if (csr_busy && !reg_rst_n && !csr_current.in_reset) begin
+      csr_dropped[csr_current.ticket] = 1'b1;
+      csr_result[csr_current.ticket]  = '0;
+      csr_finished++;
+      csr_busy = 1'b0;
+    end else if (csr_busy && csr_req && csr_ack && rst_n && reg_rst_n) begin
+      if (csr_current.write) begin
+        if (csr_rdata != 32'h0)
+          fail($sformatf("csr_rdata %08h on the acknowledge of a write to %04h", csr_rdata, csr_current.address));
+        regs.write(csr_current.address, csr_current.data);
+      end
+      csr_dropped[csr_current.ticket] = 1'b0;
+      csr_result[csr_current.ticket]  = csr_rdata;
+      csr_finished++;
+      csr_busy = 1'b0;
+    end
+
+    if (!csr_busy && csr_queue.size() != 0 && (reg_rst_n || csr_present_in_reset) && (!was_high || csr_back_to_back)) begin
+      op          = csr_queue.pop_front();
+      op.in_reset = !reg_rst_n;
+      csr_current = op;
+      csr_busy    = 1'b1;
+      csr_start_cycle = cycle;
+      csr_req     <= 1'b1;
+      csr_we      <= op.write;
+      csr_addr    <= op.address;
+      csr_wdata   <= op.data;
+    end else if (!csr_busy) begin
+      csr_req <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Sequences
+  // ==========================================================================
+
+  // Class methods are compiled once, where module tasks would be expanded
+  // at every call. Verilator does not re-evaluate logic that depends on a
+  // variable written from a class method, so the resets are driven by the
+  // module processes below on request.
+  logic rst_n_target;
+  logic reg_rst_n_target;
+  event core_reset_change;
+  event reg_reset_change;
+
+  always @(core_reset_change)
+    rst_n = rst_n_target;
+
+  always @(reg_reset_change)
+    reg_rst_n = reg_rst_n_target;
+
+  typedef struct {
+    longint target;
+    beat_t  beat;
+  } timed_beat_t;
+
+  class sequences;
+
+    static task automatic drive_core_reset(logic value);
+      rst_n_target = value;
+      -> core_reset_change;
+      #0;
+    endtask
+
+    static task automatic drive_reg_reset(logic value);
+      reg_rst_n_target = value;
+      -> reg_reset_change;
+      #0;
+    endtask
+
+    static function automatic int csr_issue(logic write, logic [15:0] address, logic [31:0] data);
+      csr_op_t op;
+      op.write    = write;
+      op.address  = address;
+      op.data     = data;
+      op.ticket   = csr_tickets;
+      op.in_reset = 1'b0;
+      csr_queue.push_back(op);
+      csr_tickets++;
+      return op.ticket;
+    endfunction
+
+    static task automatic csr_wait(int ticket, output logic [31:0] result, output bit done);
+      int waited;
+      waited = 0;
+      while (csr_finished <= ticket) begin
+        @(negedge reg_clk);
+        waited++;
+        if (waited > 400) begin
+          fail($sformatf("register transfer %0d got no csr_ack within 400 reg_clk cycles", ticket));
+          finish_bench();
+        end
+      end
+      result = csr_result[ticket];
+      done   = !csr_dropped[ticket];
+    endtask
+
+    static task automatic csr_write(logic [15:0] address, logic [31:0] data);
+      logic [31:0] result;
+      bit          done;
+      csr_wait(csr_issue(1'b1, address, data), result, done);
+    endtask
+
+    static task automatic csr_read(logic [15:0] address, output logic [31:0] data);
+      bit done;
+      csr_wait(csr_issue(1'b0, address, '0), data, done);
+    endtask
+
+    static task automatic csr_check(logic [15:0] address, logic [31:0] expected, string what);
+      logic [31:0] data;
+      csr_read(address, data);
+      if (data != expected)
+        fail($sformatf("%s: register %04h reads %08h, expected %08h", what, address, data, expected));
+    endtask
+
+    // STATUS is left out while the table clear may still be running
+    static task automatic check_registers(string what);
+      logic [15:0] address;
+      for (int k = 0; k < 12; k++) begin
+        address = 16'(4 * k);
+        if (address != ADDR_STATUS || regs.table_ready)
+          csr_check(address, regs.read(address), what);
+      end
+    endtask
+
+    static task automatic check_seeds(string what);
+      for (int r = 0; r < 4; r++)
+        csr_check(ADDR_SEED0 + 16'(4 * r), regs.seed[r], what);
+    endtask
+
+    // ========================================================================
+    // Sequence helpers
+    // ========================================================================
+
+    static task automatic wait_cycles(int count);
+      repeat (count) @(negedge clk);
+    endtask
+
+    static task automatic wait_cycle(longint target);
+      while (cycle < target)
+        @(negedge clk);
+    endtask
+
+    static function automatic int directed_total();
+      int total;
+      total = 0;
+      for (int c = 0; c < CLIENTS; c++)
+        total += directed[c].size();
+      return total;
+    endfunction
+
+    static function automatic logic [11:0] make_index(int row, int subbank);
+      return {9'(row), 3'(subbank)};
+    endfunction
+
+    static function automatic void lookup(int c, logic [2:0] op, logic [63:0] key);
+      directed_t request;
+      request.op         = op;
+      request.key        = key;
+      request.not_before = 0;
+      directed[c].push_back(request);
+    endfunction
+
+    static function automatic void lookup_index_direct(int c, logic [11:0] index);
+      lookup(c, 3'd4, {52'($urandom), index});
+    endfunction
+
+    static function automatic void send_update(logic [11:0] index, logic [14:0] mask, entry_t entry);
+      upd_queue.push_back(make_beat(index, mask, entry, -1));
+    endfunction
+
+    static task automatic wait_updates();
+      int waited;
+      waited = 0;
+      while (upd_queue.size() != 0 || upd_tvalid) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 5000) begin
+          fail("update beats not accepted within 5000 cycles");
+          finish_bench();
+        end
+      end
+    endtask
+
+    static task automatic wait_lookups();
+      int waited;
+      waited = 0;
+      while (pending_lookups != 0 || lk_req_valid != 0 || directed_total() != 0) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 5000) begin
+          for (int c = 0; c < CLIENTS; c++)
+            for (int t = 0; t < TAGS; t++)
+              if (outstanding[c][t].valid)
+                fail($sformatf("client %0d tag %0d index %03h accepted at %0d got no response",
+                               c, t, outstanding[c][t].index, outstanding[c][t].accepted));
+          fail("lookups still outstanding 5000 cycles after traffic stopped");
+          finish_bench();
+        end
+      end
+    endtask
+
+    // Stops all traffic and waits until every lookup is answered and every
+    // update has had time to reach its row.
+    static task automatic drain();
+      gen_mode = GEN_IDLE;
+      upd_rate = 0;
+      wait_updates();
+      wait_lookups();
+      wait_cycles(VISIBILITY + 8);
+    endtask
+
+    static task automatic wait_ready();
+      int waited;
+      waited = 0;
+      while (lk_req_ready == 8'h0) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 3000) begin
+          fail("lk_req_ready still low 3000 cycles after reset release");
+          finish_bench();
+        end
+      end
+      regs.table_ready = 1'b1;
+    endtask
+
+    static function automatic void core_reset_model();
+      regs.reset();
+      table_model.clear();
+      discard_outstanding();
+      ready_allowed_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    endfunction
+
+    static function automatic real random_fraction();
+      return 0.15 + 0.7 * (real'($urandom_range(0, 1000)) / 1000.0);
+    endfunction
+
+    // Reset edges fall inside a clock cycle, never on an edge
+    static task automatic core_reset_assert();
+      drive_core_reset(1'b0);
+      core_reset_model();
+    endtask
+
+    static task automatic core_reset_release();
+      drive_core_reset(1'b1);
+      core_release_cycle  = cycle;
+      ready_allowed_cycle = cycle + CLEAR_CYCLES;
+    endtask
+
+    static task automatic core_reset(int cycles);
+      #(clk_period * random_fraction());
+      core_reset_assert();
+      #(clk_period * cycles);
+      core_reset_release();
+    endtask
+
+    static task automatic reg_reset(int cycles);
+      #(REG_PERIOD * random_fraction());
+      drive_reg_reset(1'b0);
+      #(REG_PERIOD * cycles);
+      drive_reg_reset(1'b1);
+    endtask
+
+    static task automatic start_up(bit scrub_off);
+      drive_core_reset(1'b1);
+      drive_reg_reset(1'b1);
+      #(0.1);
+      drive_core_reset(1'b0);
+      drive_reg_reset(1'b0);
+      core_reset_model();
+      repeat (REG_RESET_CYCLES + 2) @(negedge reg_clk);
+      bench_armed = 1'b1;
+      #(clk_period * random_fraction());
+      drive_reg_reset(1'b1);
+      #(clk_period * 2.0);
+      core_reset_release();
+      if (scrub_off)
+        csr_write(ADDR_SCRUB_INTERVAL, 32'h0);
+      wait_ready();
+    endtask
+
+    static task automatic set_random_seeds();
+      for (int r = 0; r < 4; r++)
+        csr_write(ADDR_SEED0 + 16'(4 * r), $urandom);
+    endtask
+
+    static task automatic start_random_traffic(int rate, bit hashed);
+      gen_rate     = rate;
+      gen_hashed   = hashed;
+      gen_reserved = 1'b1;
+      gen_clients  = 8'hFF;
+      gen_mode     = GEN_RANDOM;
+    endtask
+
+    // Single-bit error in a word, through a full-mask update
+    static task automatic plant_error(logic [11:0] index, entry_t entry, logic [15:0] inject);
+      csr_write(ADDR_INJECT, {16'h0, inject});
+      send_update(index, 15'h7FFF, entry);
+      wait_updates();
+    endtask
+
+    static function automatic logic [15:0] inject_one(int position);
+      return {8'h00, 1'b1, 7'(position)};
+    endfunction
+
+    static function automatic logic [15:0] inject_two(int first, int second);
+      return {1'b1, 7'(second), 1'b1, 7'(first)};
+    endfunction
+
+    // ========================================================================
+    // Test: workload
+    // ========================================================================
+
+    static task automatic test_workload();
+      longint start;
+      int     worst;
+      real    rate;
+      watchdog_cycles = 12000;
+      start_up(1'b0);
+      set_random_seeds();
+
+      // unloaded latency, one lookup at a time
+      worst = 0;
+      for (int i = 0; i < 16; i++) begin
+        lookup(i % CLIENTS, (i % 2 == 1) ? 3'd4 : 3'(i % 4), {$urandom, $urandom});
+        wait_lookups();
+        if (last_latency > worst)
+          worst = last_latency;
+      end
+      $display("FIGURE lookup_latency_cycles %0d", worst);
+      if (worst > LATENCY_TARGET)
+        fail($sformatf("unloaded lookup latency %0d cycles, target at most %0d", worst, LATENCY_TARGET));
+
+      // uniform random lookups on every client, one update in 16 cycles
+      start_random_traffic(100, 1'b1);
+      upd_list.delete();
+      upd_rate = 16;
+      wait_cycles(500);
+      start = accepted_lookups;
+      wait_cycles(WORKLOAD_CYCLES);
+      rate = real'(accepted_lookups - start) / real'(WORKLOAD_CYCLES);
+      $display("FIGURE lookups_per_cycle %.2f", rate);
+      if (rate < THROUGHPUT_TARGET)
+        fail($sformatf("sustained %.2f lookups per cycle, target at least %.1f", rate, THROUGHPUT_TARGET));
+      drain();
+    endtask
+
+    // ========================================================================
+    // Test: conflict-free permutation and hot spot
+    // ========================================================================
+
+    static task automatic test_permutation();
+      longint accepts [CLIENTS];
+      longint start;
+      longint answered;
+      int     missed;
+      real    rate;
+      watchdog_cycles = 8000;
+
+      // A scrub read would take a slot that this traffic needs
+      start_up(1'b1);
+
+      gen_shift   = 0;
+      gen_rate    = 100;
+      gen_clients = 8'hFF;
+      gen_mode    = GEN_PERMUTATION;
+      wait_cycles(100);
+      for (int c = 0; c < CLIENTS; c++)
+        accepts[c] = client_accepts[c];
+      start    = accepted_lookups;
+      answered = answered_lookups;
+      for (int t = 0; t < PERMUTATION_CYCLES; t++) begin
+        if (t % 64 == 63)
+          gen_shift = (gen_shift + 1 + $urandom_range(0, 6)) % SUBBANKS;
+        wait_cycles(1);
+      end
+      rate = real'(accepted_lookups - start) / real'(PERMUTATION_CYCLES);
+      $display("FIGURE permutation_lookups_per_cycle %.2f", rate);
+      missed = 0;
+      for (int c = 0; c < CLIENTS; c++)
+        if (client_accepts[c] - accepts[c] != PERMUTATION_CYCLES) begin
+          missed++;
+          fail($sformatf("permutation: client %0d accepted %0d requests in %0d cycles, expected one per cycle",
+                         c, client_accepts[c] - accepts[c], PERMUTATION_CYCLES));
+        end
+      if (answered_lookups - answered < longint'(CLIENTS * (PERMUTATION_CYCLES - 16)))
+        fail($sformatf("permutation: %0d responses in %0d cycles, expected 8 per cycle",
+                       answered_lookups - answered, PERMUTATION_CYCLES));
+
+      // every client on one sub-bank
+      gen_subbank = $urandom_range(0, SUBBANKS - 1);
+      gen_mode    = GEN_HOTSPOT;
+      wait_cycles(50);
+      start = accepted_lookups;
+      wait_cycles(400);
+      rate = real'(accepted_lookups - start) / 400.0;
+      $display("FIGURE hotspot_lookups_per_cycle %.2f", rate);
+      if (rate < 0.9)
+        fail($sformatf("hot spot on sub-bank %0d: %.2f lookups per cycle, one per cycle expected", gen_subbank, rate));
+      drain();
+    endtask
+
+    // ========================================================================
+    // Test: updates
+    // ========================================================================
+
+    static task automatic test_updates();
+      logic [11:0] indices [$];
+      logic [11:0] index;
+      longint      stalls;
+      longint      first;
+      longint      start;
+      real         rate;
+      watchdog_cycles = 20000;
+      start_up(1'b0);
+
+      // full masks, then partial masks, on the same indices
+      for (int i = 0; i < 48; i++)
+        indices.push_back(12'($urandom));
+      foreach (indices[i])
+        send_update(indices[i], 15'h7FFF, random_entry());
+      wait_updates();
+      wait_cycles(VISIBILITY);
+      foreach (indices[i])
+        lookup_index_direct(i % CLIENTS, indices[i]);
+      drain();
+      foreach (indices[i])
+        send_update(indices[i], random_partial_mask(), random_entry());
+      wait_updates();
+      wait_cycles(VISIBILITY);
+      foreach (indices[i])
+        lookup_index_direct((i + 3) % CLIENTS, indices[i]);
+      drain();
+
+      // all-zero mask: dropped, and INJECT stays armed
+      index = indices[0];
+      csr_write(ADDR_INJECT, {16'h0, inject_one(5)});
+      send_update(index, 15'h0, random_entry());
+      wait_updates();
+      wait_cycles(VISIBILITY);
+      csr_check(ADDR_INJECT, {16'h0, inject_one(5)}, "INJECT after an all-zero-mask beat");
+      lookup_index_direct(0, index);
+      drain();
+      csr_write(ADDR_INJECT, 32'h0);
+
+      // back-to-back read-modify-writes to one row, looked up meanwhile
+      index = 12'($urandom);
+      gen_list.delete();
+      gen_list.push_back(index);
+      gen_clients = 8'h0F;
+      gen_rate    = 50;
+      gen_mode    = GEN_LIST;
+      stalls      = upd_stalls;
+      for (int i = 0; i < 16; i++)
+        send_update(index, random_partial_mask(), random_entry());
+      wait_updates();
+      if (upd_stalls == stalls)
+        fail("upd_tready never fell during 16 back-to-back read-modify-writes to one row");
+      wait_cycles(VISIBILITY + 8);
+      lookup_index_direct(7, index);
+      drain();
+
+      // mixed masks on four rows of two sub-banks against lookups of them
+      gen_list.delete();
+      upd_list.delete();
+      for (int k = 0; k < 4; k++) begin
+        index = make_index($urandom_range(0, ROWS - 1), (k < 2) ? 2 : 5);
+        gen_list.push_back(index);
+        upd_list.push_back(index);
+      end
+      gen_clients = 8'hFF;
+      gen_rate    = 100;
+      gen_mode    = GEN_LIST;
+      upd_rate    = 2;
+      wait_cycles(800);
+      drain();
+      upd_list.delete();
+
+      // visibility bound: lookups accepted exactly 32 cycles after the beat,
+      // with the rest of the clients loading the same sub-bank
+      for (int i = 0; i < 16; i++) begin
+        index       = 12'($urandom);
+        gen_subbank = int'(index[2:0]);
+        gen_clients = 8'hFE;
+        gen_rate    = 100;
+        gen_mode    = GEN_HOTSPOT;
+        wait_cycles(20);
+        upd_queue.push_back(make_beat(index, (i % 2 == 0) ? 15'h7FFF : random_partial_mask(), random_entry(), 0));
+        wait_updates();
+        wait_lookups_of_client(0);
+        gen_mode = GEN_IDLE;
+        wait_lookups();
+      end
+      gen_clients = 8'hFF;
+      drain();
+
+      // update beat rate, full masks spread over the table
+      first = upd_accepts;
+      for (int i = 0; i < 256; i++)
+        send_update(12'($urandom), 15'h7FFF, random_entry());
+      start = cycle;
+      wait_updates();
+      rate = real'(upd_accepts - first) / real'(cycle - start);
+      $display("FIGURE update_beats_per_cycle %.2f", rate);
+      wait_cycles(VISIBILITY);
+      for (int i = 0; i < 64; i++)
+        lookup_index_direct(i % CLIENTS, 12'($urandom));
+      drain();
+    endtask
+
+    static task automatic wait_lookups_of_client(int c);
+      int waited;
+      waited = 0;
+      while (directed[c].size() != 0 || lk_req_valid[c]) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("client %0d directed lookups not accepted within 2000 cycles", c));
+          finish_bench();
+        end
+      end
+    endtask
+
+    // ========================================================================
+    // Test: registers and hash seeds
+    // ========================================================================
+
+    static task automatic test_registers();
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [63:0] key;
+      logic [11:0] index;
+      logic [11:0] bad_index;
+      logic [11:0] weak_index;
+      logic [15:0] unmapped [10];
+      int          tickets [$];
+      logic [15:0] addresses [$];
+      logic [31:0] expected [$];
+      bit          done;
+      longint      answered;
+      watchdog_cycles = 20000;
+      start_up(1'b1);
+
+      // reset values
+      check_registers("after reset");
+
+      // read-only registers ignore writes
+      csr_write(ADDR_ID, $urandom);
+      csr_write(ADDR_CORRECTED, $urandom);
+      csr_write(ADDR_UNCORRECTABLE, $urandom);
+      csr_write(ADDR_LAST_UNCORR, $urandom);
+      csr_write(ADDR_STATUS, 32'h0);
+      check_registers("after writes to read-only registers");
+
+      // seeds, with address bits 1:0 ignored
+      for (int r = 0; r < 4; r++) begin
+        value = $urandom;
+        csr_write(ADDR_SEED0 + 16'(4 * r), value);
+        csr_check(ADDR_SEED0 + 16'(4 * r), value, "seed");
+        csr_check(ADDR_SEED0 + 16'(4 * r + 1 + r % 3), value, "seed at an unaligned address");
+        value = $urandom;
+        csr_write(ADDR_SEED0 + 16'(4 * r + 3), value);
+        csr_check(ADDR_SEED0 + 16'(4 * r), value, "seed written at an unaligned address");
+      end
+
+      // field widths, control and inject
+      csr_write(ADDR_SCRUB_INTERVAL, 32'hABCD_0000);
+      csr_check(ADDR_SCRUB_INTERVAL, 32'h0000_0000, "SCRUB_INTERVAL upper half");
+      csr_write(ADDR_SCRUB_INTERVAL, 32'h5A5A_0123);
+      csr_check(ADDR_SCRUB_INTERVAL, 32'h0000_0123, "SCRUB_INTERVAL width");
+      csr_write(ADDR_SCRUB_INTERVAL, 32'h0);
+      csr_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+      csr_check(ADDR_CONTROL, 32'h0, "CONTROL");
+      csr_write(ADDR_INJECT, 32'hFFFF_9F83);
+      csr_check(ADDR_INJECT, 32'h0000_9F83, "INJECT width");
+      csr_write(ADDR_INJECT, 32'h0);
+
+      // unmapped addresses read zero and change nothing
+      unmapped = '{16'h0030, 16'h0034, 16'h003C, 16'h0040, 16'h0080, 16'h0100, 16'h1000, 16'h8000, 16'hFFFC, 16'hFFFF};
+      foreach (unmapped[k]) begin
+        csr_write(unmapped[k], $urandom);
+        csr_check(unmapped[k], 32'h0, "unmapped address");
+      end
+      check_registers("after writes to unmapped addresses");
+
+      // back-to-back transfers, csr_req held high
+      csr_back_to_back = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        addresses.push_back(ADDR_SEED0 + 16'(4 * (k % 4)));
+        if (k < 4) begin
+          value = $urandom;
+          expected.push_back(value);
+          tickets.push_back(csr_issue(1'b1, addresses[k], value));
+        end else begin
+          expected.push_back(expected[k - 4]);
+          tickets.push_back(csr_issue(1'b0, addresses[k], '0));
+        end
+      end
+      foreach (tickets[k]) begin
+        csr_wait(tickets[k], data, done);
+        if (k >= 4 && data != expected[k])
+          fail($sformatf("back-to-back read of %04h gave %08h, expected %08h", addresses[k], data, expected[k]));
+      end
+      csr_back_to_back = 1'b0;
+
+      // seeds steer the hash: entries written at the model's index of each key
+      for (int round = 0; round < 3; round++) begin
+        if (round == 0)
+          for (int r = 0; r < 4; r++)
+            csr_write(ADDR_SEED0 + 16'(4 * r), 32'h0);
+        else
+          set_random_seeds();
+        for (int r = 0; r < 4; r++) begin
+          for (int k = 0; k < 8; k++) begin
+            key   = {$urandom, $urandom};
+            index = lookup_index(3'(r), key, regs.seed[r]);
+            send_update(index, 15'h7FFF, random_entry());
+            gen_list.push_back(index);
+            lookup((r * 8 + k) % CLIENTS, 3'(r), key);
+          end
+        end
+        directed_hold();
+        wait_updates();
+        wait_cycles(VISIBILITY);
+        directed_release();
+        foreach (gen_list[k])
+          lookup_index_direct(k % CLIENTS, gen_list[k]);
+        drain();
+        gen_list.delete();
+      end
+
+      // reserved opcodes: zero entry, status 04, no error counting
+      bad_index  = make_index(300, 1);
+      weak_index = make_index(301, 6);
+      plant_error(bad_index, random_entry(), inject_two(10, 90));
+      plant_error(weak_index, random_entry(), inject_one(33));
+      wait_cycles(VISIBILITY);
+      answered = answered_lookups;
+      for (int k = 0; k < 30; k++) begin
+        index = (k % 3 == 0) ? bad_index : (k % 3 == 1) ? weak_index : 12'($urandom);
+        lookup(k % CLIENTS, 3'(5 + k % 3), {$urandom, 20'($urandom), index});
+      end
+      drain();
+      if (answered_lookups - answered != 30)
+        fail($sformatf("30 reserved-opcode lookups gave %0d responses", answered_lookups - answered));
+      check_registers("after reserved-opcode lookups");
+
+      // error counters and their clear
+      for (int k = 0; k < 3; k++)
+        lookup_index_direct(k, weak_index);
+      for (int k = 0; k < 2; k++)
+        lookup_index_direct(k + 4, bad_index);
+      drain();
+      check_registers("after lookups of damaged words");
+      csr_write(ADDR_CONTROL, 32'h0);
+      check_registers("after CONTROL written with bit 0 clear");
+      csr_write(ADDR_CONTROL, 32'h1);
+      check_registers("after the counter clear");
+    endtask
+
+    // Holds the directed lookups of every client until the matching updates
+    // have been written, so that the hash check does not race the updates.
+    static task automatic directed_hold();
+      for (int c = 0; c < CLIENTS; c++)
+        for (int k = 0; k < directed[c].size(); k++)
+          directed[c][k].not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+    endtask
+
+    static task automatic directed_release();
+      for (int c = 0; c < CLIENTS; c++)
+        for (int k = 0; k < directed[c].size(); k++)
+          directed[c][k].not_before = 0;
+    endtask
+
+    // ========================================================================
+    // Test: error correction, poison and scrub
+    // ========================================================================
+
+    static task automatic ecc_case(logic [11:0] index, logic [15:0] inject, logic [7:0] status, string what);
+      int first;
+      plant_error(index, random_entry(), inject);
+      csr_check(ADDR_INJECT, 32'h0, {what, ": INJECT after use"});
+      wait_cycles(VISIBILITY);
+      ecc_lookups(index, status, 3, what);
+    endtask
+
+    static task automatic ecc_lookups(logic [11:0] index, logic [7:0] status, int count, string what);
+      int first;
+      first = observations.size();
+      for (int k = 0; k < count; k++)
+        lookup_index_direct((k + int'(index)) % CLIENTS, index);
+      drain();
+      for (int k = first; k < observations.size(); k++)
+        if (observations[k].status != status)
+          fail($sformatf("%s: index %03h status %02h, expected %02h", what, index, observations[k].status, status));
+      check_registers(what);
+    endtask
+
+    static task automatic test_ecc();
+      logic [11:0] index;
+      logic [11:0] poisoned [2];
+      logic [11:0] repaired;
+      logic [11:0] scrubbed [4];
+      logic [11:0] broken;
+      int          data_bit;
+      watchdog_cycles = 20000;
+      start_up(1'b1);
+      table_model.scrub_may_clean = 1'b0;
+      observe = 1'b1;
+      csr_write(ADDR_CONTROL, 32'h1);
+      check_registers("after counter clear");
+
+      // single errors: data bit, check bit, overall parity, position B alone
+      data_bit = $urandom_range(0, 119);
+      ecc_case(make_index(100, 0), inject_one(data_bit), STATUS_CORRECTED, "single data-bit error");
+      ecc_case(make_index(101, 1), inject_one(120 + $urandom_range(0, 6)), STATUS_CORRECTED, "single check-bit error");
+      ecc_case(make_index(102, 2), inject_one(127), STATUS_CORRECTED, "overall parity error");
+      ecc_case(make_index(103, 3), {1'b1, 7'($urandom_range(0, 119)), 8'h00}, STATUS_CORRECTED, "single error through position B");
+
+      // double errors
+      ecc_case(make_index(104, 4), inject_two(3, 77), STATUS_UNCORRECTABLE, "double data-bit error");
+      ecc_case(make_index(105, 5), inject_two(50, 123), STATUS_UNCORRECTABLE, "data and check-bit error");
+      ecc_case(make_index(106, 6), inject_two(120, 126), STATUS_UNCORRECTABLE, "double check-bit error");
+      ecc_case(make_index(107, 7), inject_two(119, 127), STATUS_UNCORRECTABLE, "data and parity error");
+      ecc_case(make_index(108, 0), inject_two(124, 127), STATUS_UNCORRECTABLE, "check and parity error");
+
+      // poison: a partial update over an uncorrectable word stays uncorrectable
+      poisoned[0] = make_index(104, 4);
+      poisoned[1] = make_index(106, 6);
+      foreach (poisoned[k]) begin
+        send_update(poisoned[k], random_partial_mask(), random_entry());
+        wait_updates();
+        wait_cycles(VISIBILITY);
+        ecc_lookups(poisoned[k], STATUS_UNCORRECTABLE, 2, "read after a partial update over an uncorrectable word");
+        send_update(poisoned[k], random_partial_mask(), random_entry());
+        wait_updates();
+        wait_cycles(VISIBILITY);
+        ecc_lookups(poisoned[k], STATUS_UNCORRECTABLE, 2, "read after a second partial update over a poisoned word");
+        send_update(poisoned[k], 15'h7FFF, random_entry());
+        wait_updates();
+        wait_cycles(VISIBILITY);
+        ecc_lookups(poisoned[k], STATUS_CLEAN, 2, "read after a full update over a poisoned word");
+      end
+
+      // a partial update over a correctable word writes it clean
+      repaired = make_index(100, 0);
+      send_update(repaired, random_partial_mask(), random_entry());
+      wait_updates();
+      wait_cycles(VISIBILITY);
+      ecc_lookups(repaired, STATUS_CLEAN, 2, "read after a partial update over a corrected word");
+
+      // injection carried by a partial update
+      index = make_index(110, 3);
+      send_update(index, 15'h7FFF, random_entry());
+      wait_updates();
+      csr_write(ADDR_INJECT, {16'h0, inject_one(64)});
+      send_update(index, random_partial_mask(), random_entry());
+      wait_updates();
+      csr_check(ADDR_INJECT, 32'h0, "INJECT after a partial update");
+      wait_cycles(VISIBILITY);
+      ecc_lookups(index, STATUS_CORRECTED, 2, "error injected on a read-modify-write");
+
+      // counter clear
+      csr_write(ADDR_CONTROL, 32'h1);
+      check_registers("after counter clear");
+
+      // Scrub: the walk starts at row 0 and was stopped right after reset, so
+      // rows 3 to 5 are reached within ten intervals of 64 cycles.
+      scrubbed[0] = make_index(3, 1);
+      scrubbed[1] = make_index(4, 1);
+      scrubbed[2] = make_index(3, 6);
+      scrubbed[3] = make_index(4, 6);
+      broken      = make_index(5, 2);
+      foreach (scrubbed[k])
+        plant_error(scrubbed[k], random_entry(), inject_one($urandom_range(0, 127)));
+      plant_error(broken, random_entry(), inject_two(7, 8));
+      wait_cycles(VISIBILITY);
+      foreach (scrubbed[k])
+        ecc_lookups(scrubbed[k], STATUS_CORRECTED, 1, "single error before the scrub");
+      csr_write(ADDR_SCRUB_INTERVAL, 32'h1);
+      wait_cycles(64 * 10);
+      csr_write(ADDR_SCRUB_INTERVAL, 32'h0);
+      foreach (scrubbed[k]) begin
+        void'(table_model.update(int'(scrubbed[k]), 15'h7FFF, ecc_decode(table_model.latest(int'(scrubbed[k]))).entry,
+                           16'h0, cycle - VISIBILITY));
+        regs.count(STATUS_CORRECTED, int'(scrubbed[k]));
+      end
+      regs.count(STATUS_UNCORRECTABLE, int'(broken));
+      check_registers("after one scrub pass over rows 0 to 9");
+      foreach (scrubbed[k])
+        ecc_lookups(scrubbed[k], STATUS_CLEAN, 2, "read after the scrub write-back");
+      ecc_lookups(broken, STATUS_UNCORRECTABLE, 1, "uncorrectable word after the scrub");
+      observe = 1'b0;
+    endtask
+
+    // ========================================================================
+    // Test: scrub write-back against same-row updates
+    // ========================================================================
+
+    static task automatic test_scrub_hazard();
+      int          subbanks [4];
+      int          first_row [4];
+      int          timed_row [4];
+      longint      scrub_seen [4];
+      bit          dirty_seen [4];
+      longint      origin;
+      longint      target;
+      logic [11:0] index;
+      int          row;
+      int          offset;
+      int          swept;
+      int          first_step;
+      bit          timed;
+      timed_beat_t plan [$];
+      timed_beat_t step;
+      longint      start;
+      real         rate;
+      watchdog_cycles = 30000;
+      swept           = 0;
+      start_up(1'b1);
+      subbanks = '{0, 3, 5, 6};
+
+      // single-bit errors in rows 0 to PLANTED_ROWS-1 of four sub-banks
+      for (int r = 0; r < PLANTED_ROWS; r++)
+        foreach (subbanks[k])
+          plant_error(make_index(r, subbanks[k]), random_entry(), inject_one($urandom_range(0, 127)));
+      wait_cycles(VISIBILITY);
+
+      // Find where each walk stands: after two intervals the lowest clean row
+      // is the first row scrubbed since the interval was set.
+      csr_write(ADDR_SCRUB_INTERVAL, 32'h1);
+      origin = cycle;
+      wait_cycles(2 * 64 + 16);
+      observe = 1'b1;
+      observations.delete();
+      foreach (subbanks[k])
+        for (int r = 0; r < 4; r++)
+          lookup_index_direct(k, make_index(r, subbanks[k]));
+      wait_lookups();
+      foreach (subbanks[k]) begin
+        first_row[k] = -1;
+        for (int r = 3; r >= 0; r--)
+          foreach (observations[n])
+            if (observations[n].index == int'(make_index(r, subbanks[k])) && observations[n].status == STATUS_CLEAN)
+              first_row[k] = r;
+        if (first_row[k] < 0) begin
+          fail($sformatf("sub-bank %0d: no corrected write-back in rows 0 to 3 two intervals after SCRUB_INTERVAL = 1",
+                         subbanks[k]));
+          first_row[k] = 0;
+        end
+        timed_row[k] = first_row[k] + 4;
+      end
+
+      // Time the write-back of the fifth row of the walk: one lookup every
+      // 2 cycles, so that idle slots remain for the scrub read.
+      observations.delete();
+      foreach (subbanks[k]) begin
+        scrub_seen[k] = -1;
+        dirty_seen[k] = 1'b0;
+      end
+      timed = 1'b0;
+      for (int t = 0; t < 200 && !timed; t += 2) begin
+        foreach (subbanks[k])
+          lookup_index_direct(k, make_index(timed_row[k], subbanks[k]));
+        wait_cycles(2);
+        foreach (observations[n])
+          foreach (subbanks[k])
+            if (observations[n].index == int'(make_index(timed_row[k], subbanks[k]))) begin
+              if (observations[n].status == STATUS_CORRECTED && scrub_seen[k] < 0)
+                dirty_seen[k] = 1'b1;
+              if (observations[n].status == STATUS_CLEAN && scrub_seen[k] < 0)
+                scrub_seen[k] = observations[n].accepted;
+            end
+        observations.delete();
+        timed = 1'b1;
+        foreach (subbanks[k])
+          if (scrub_seen[k] < 0)
+            timed = 1'b0;
+      end
+      wait_lookups();
+      observe = 1'b0;
+      foreach (subbanks[k]) begin
+        if (scrub_seen[k] < 0 || !dirty_seen[k]) begin
+          fail($sformatf("sub-bank %0d row %0d: scrub write-back not timed (corrected read seen %0d, clean read at %0d)",
+                         subbanks[k], timed_row[k], dirty_seen[k], scrub_seen[k]));
+          scrub_seen[k] = origin;
+        end
+        $display("scrub walk: sub-bank %0d starts at row %0d, row %0d written back before the lookup accepted at %0d",
+                 subbanks[k], first_row[k], timed_row[k], scrub_seen[k]);
+      end
+
+      // Full updates (sub-banks 0 and 5) and partial updates (3 and 6) to the
+      // following rows, with beat acceptance swept from 8 cycles before to 3
+      // cycles after the clean lookup of the timed row, one interval on.
+      first_step = 1;
+      while (scrub_seen[0] - 12 + 64 * first_step <= cycle + 4)
+        first_step++;
+      plan.delete();
+      for (int j = 0; j < 12; j++)
+        foreach (subbanks[k]) begin
+          row = timed_row[k] + first_step + j;
+          if (row < PLANTED_ROWS) begin
+            offset      = -8 + ((j + 3 * k) % 12);
+            step.target = scrub_seen[k] + 64 * (first_step + j) + offset;
+            step.beat   = make_beat(make_index(row, subbanks[k]), (k % 2 == 0) ? 15'h7FFF : random_partial_mask(),
+                                    random_entry(), -1);
+            plan.push_back(step);
+          end
+        end
+      plan.sort() with (item.target);
+      foreach (plan[n])
+        if (plan[n].target > cycle + 1) begin
+          wait_cycle(plan[n].target - 1);
+          upd_queue.push_back(plan[n].beat);
+          swept++;
+        end
+      wait_updates();
+      $display("scrub hazard: %0d of 48 updates placed around a scrub read", swept);
+      if (swept < 48)
+        fail($sformatf("scrub hazard: only %0d of 48 updates could be placed around a scrub read", swept));
+      wait_cycles(VISIBILITY + 64);
+      for (int r = 0; r < PLANTED_ROWS; r++)
+        foreach (subbanks[k])
+          lookup_index_direct((r + k) % CLIENTS, make_index(r, subbanks[k]));
+      drain();
+
+      // Interval 1 under random traffic: lookups keep flowing
+      start_random_traffic(100, 1'b1);
+      upd_rate = 16;
+      wait_cycles(200);
+      start = accepted_lookups;
+      wait_cycles(1500);
+      rate = real'(accepted_lookups - start) / 1500.0;
+      $display("FIGURE scrub_interval1_lookups_per_cycle %.2f", rate);
+      if (rate < THROUGHPUT_TARGET)
+        fail($sformatf("scrub interval 1: %.2f lookups per cycle, target at least %.1f", rate, THROUGHPUT_TARGET));
+      drain();
+    endtask
+
+    // ========================================================================
+    // Test: core reset alone
+    // ========================================================================
+
+    // Checks after a core reset: the register file holds its reset values and
+    // the table reads as cleared (the scoreboard model was cleared too).
+    static task automatic test_resets_core();
+      logic [31:0] data;
+      logic [31:0] value;
+      logic [31:0] other;
+      int          ticket;
+      int          which;
+      bit          done;
+      watchdog_cycles = 30000;
+      start_up(1'b0);
+
+      // random start state
+      set_random_seeds();
+      start_random_traffic(100, 1'b1);
+      upd_rate = 4;
+      wait_cycles($urandom_range(200, 400));
+      upd_rate = 16;
+
+      // mid-traffic, with a register read pending across the reset
+      for (int i = 0; i < 3; i++) begin
+        wait_cycles($urandom_range(20, 300));
+        ticket = csr_issue(1'b0, ADDR_STATUS, '0);
+        wait_cycles($urandom_range(0, 12));
+        core_reset(RESET_CYCLES);
+        csr_wait(ticket, data, done);
+        if (!done || data[0] != 1'b0)
+          fail($sformatf("STATUS read pending across a core reset gave %08h, expected table clear not done", data));
+        wait_ready();
+        check_registers("after a mid-traffic core reset");
+        if (i == 1) begin
+          gen_mode = GEN_IDLE;
+          wait_lookups();
+          set_random_seeds();
+          start_random_traffic(100, 1'b1);
+        end
+      end
+
+      // asserted in each core cycle of a register write, and of a read
+      start_random_traffic(30, 1'b0);
+      for (int k = 0; k < 32; k++) begin
+        which = k % 4;
+        other = $urandom;
+        csr_write(ADDR_SEED0 + 16'(4 * ((which + 1) % 4)), other);
+        value  = $urandom;
+        ticket = (k % 3 == 2) ? csr_issue(1'b0, ADDR_ID, '0) : csr_issue(1'b1, ADDR_SEED0 + 16'(4 * which), value);
+        while (!csr_req)
+          @(negedge clk);
+        wait_cycles(k);
+        core_reset(RESET_CYCLES);
+        csr_wait(ticket, data, done);
+        if (!done)
+          fail("register transfer lost across a core reset");
+        if (k % 3 == 2 && data != ID_VALUE)
+          fail($sformatf("ID read across a core reset gave %08h", data));
+        check_seeds($sformatf("core reset %0d cycles into a register transfer", k));
+      end
+      wait_ready();
+      check_registers("after the core reset sweep");
+      drain();
+    endtask
+
+    // ========================================================================
+    // Test: register-port reset alone
+    // ========================================================================
+
+    // A write acknowledged before the reset stays in the register file. A write
+    // cut by the reset either took effect once or not at all, and the next
+    // acknowledged write to the register is the one that stays.
+    static task automatic test_resets_reg();
+      logic [31:0] data;
+      logic [31:0] previous;
+      logic [31:0] values [4];
+      int          ticket;
+      int          late;
+      int          a;
+      int          b;
+      int          c;
+      bit          done;
+      bit          acknowledged;
+      watchdog_cycles = 40000;
+      start_up(1'b0);
+      set_random_seeds();
+      start_random_traffic(100, 1'b0);
+      upd_rate = 16;
+
+      // mid-traffic, a register access raised during the reset
+      for (int i = 0; i < 2; i++) begin
+        wait_cycles($urandom_range(50, 200));
+        csr_present_in_reset = 1'b1;
+        fork
+          reg_reset(REG_RESET_CYCLES);
+          begin
+            @(negedge reg_rst_n);
+            ticket = csr_issue(1'b0, ADDR_SEED0, '0);
+          end
+        join
+        csr_wait(ticket, data, done);
+        csr_present_in_reset = 1'b0;
+        if (data != regs.seed[0])
+          fail($sformatf("SEED0 read raised during a register-port reset gave %08h, expected %08h", data, regs.seed[0]));
+        check_registers("after a mid-traffic register-port reset");
+      end
+
+      // asserted in each core cycle of a register write
+      for (int k = 0; k < 30; k++) begin
+        a = k % 4;
+        b = (k + 1) % 4;
+        c = (k + 2) % 4;
+        csr_write(ADDR_SEED0 + 16'(4 * a), $urandom);
+        previous    = regs.seed[b];
+        values[b] = $urandom;
+        ticket    = csr_issue(1'b1, ADDR_SEED0 + 16'(4 * b), values[b]);
+        while (!csr_req)
+          @(negedge clk);
+        wait_cycles(k);
+        csr_present_in_reset = (k % 2 == 0);
+        fork
+          reg_reset(REG_RESET_CYCLES);
+          begin
+            values[c] = $urandom;
+            if (k % 2 == 0)
+              @(negedge reg_rst_n);
+            else
+              @(posedge reg_rst_n);
+            late = csr_issue(1'b1, ADDR_SEED0 + 16'(4 * c), values[c]);
+          end
+        join
+        csr_wait(ticket, data, acknowledged);
+        csr_wait(late, data, done);
+        csr_present_in_reset = 1'b0;
+        if (!done)
+          fail("register write raised around a register-port reset was dropped after the reset");
+        csr_read(ADDR_SEED0 + 16'(4 * b), data);
+        if (acknowledged && data != values[b])
+          fail($sformatf("SEED%0d reads %08h after a register-port reset, expected the acknowledged %08h",
+                         b, data, values[b]));
+        if (data != previous && data != values[b])
+          fail($sformatf("SEED%0d after a write cut by a register-port reset reads %08h, expected %08h or %08h",
+                         b, data, previous, values[b]));
+        regs.seed[b] = data;
+        check_seeds($sformatf("register-port reset %0d cycles into a write", k));
+        csr_write(ADDR_SEED0 + 16'(4 * b), $urandom);
+        csr_write(ADDR_SEED0 + 16'(4 * a), $urandom);
+        wait_cycles(20);
+        check_seeds("after the writes that follow a register-port reset");
+      end
+      check_registers("after the register-port reset sweep");
+      drain();
+    endtask
+
+    // ========================================================================
+    // Test: both resets
+    // ========================================================================
+
+    static task automatic test_resets_both();
+      logic [31:0] data;
+      logic [31:0] value;
+      int          ticket;
+      int          late;
+      int          which;
+      int          gap;
+      bit          done;
+      watchdog_cycles = 40000;
+      start_up(1'b0);
+
+      for (int i = 0; i < 10; i++) begin
+        // random start state
+        set_random_seeds();
+        csr_write(ADDR_SCRUB_INTERVAL, $urandom_range(0, 4));
+        start_random_traffic($urandom_range(20, 100), 1'b0);
+        upd_rate = $urandom_range(2, 16);
+        wait_cycles($urandom_range(30, 300));
+
+        // a write cut by both resets, then an access after them
+        which  = $urandom_range(0, 3);
+        value  = $urandom;
+        ticket = csr_issue(1'b1, ADDR_SEED0 + 16'(4 * which), value);
+        wait_cycles($urandom_range(0, 30));
+        gap = $urandom_range(0, 24);
+        csr_present_in_reset = (i % 2 == 0);
+        fork
+          begin
+            if (i % 3 == 1)
+              #(clk_period * gap);
+            core_reset(RESET_CYCLES);
+          end
+          begin
+            if (i % 3 != 1)
+              #(clk_period * gap);
+            reg_reset(REG_RESET_CYCLES);
+          end
+          begin
+            @(negedge reg_rst_n);
+            late = csr_issue(1'b0, ADDR_ID, '0);
+          end
+        join
+        csr_wait(ticket, data, done);
+        csr_wait(late, data, done);
+        csr_present_in_reset = 1'b0;
+        if (!done || data != ID_VALUE)
+          fail($sformatf("ID read raised around both resets gave %08h", data));
+        csr_read(ADDR_SEED0 + 16'(4 * which), data);
+        if (data != 32'h0 && data != value)
+          fail($sformatf("SEED%0d after a write cut by both resets reads %08h, expected 0 or %08h", which, data, value));
+        regs.seed[which] = data;
+        wait_ready();
+        check_registers("after both resets");
+      end
+      drain();
+    endtask
+
+  endclass
+
+  // ==========================================================================
+  // Test selection
+  // ==========================================================================
+
+  initial begin : main
+    int failures;
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    failures = self_test();
+    if (failures != 0)
+      fail($sformatf("reference model self-test: %0d failures", failures));
+    case (test)
+      "workload":     sequences::test_workload();
+      "permutation":  sequences::test_permutation();
+      "updates":      sequences::test_updates();
+      "registers":    sequences::test_registers();
+      "ecc":          sequences::test_ecc();
+      "scrub_hazard": sequences::test_scrub_hazard();
+      "resets_core":  sequences::test_resets_core();
+      "resets_reg":   sequences::test_resets_reg();
+      "resets_both":  sequences::test_resets_both();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+    sequences::wait_cycles(50);
+    if (pending_lookups != 0)
+      fail($sformatf("%0d lookups without response at the end", pending_lookups));
+    finish_bench();
+  end
+
+endmodule
