@@ -59,6 +59,55 @@ module lmt_bank
   end
 
   // ==========================================================================
+  // Update input register
+  // ==========================================================================
+
+  // The update beat and the scrub interval are registered at the partition
+  // edge, because the encode would otherwise follow the long wire from the
+  // top's update unit in the same cycle.
+  logic                upd_in_valid;
+  logic                upd_in_sub;
+  logic [ROW_W-1:0]    upd_in_row;
+  logic [ENTRY_W-1:0]  upd_in_data;
+  logic [MASK_W-1:0]   upd_in_mask;
+  logic [INJECT_W-1:0] upd_in_inject;
+  logic [15:0]         scrub_interval_q;
+  logic                upd_in_clk;
+
+  lmt_clock_gate u_update_in_gate (
+    .clk         (clk),
+    .enable      (upd_valid | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (upd_in_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      upd_in_valid     <= 1'b0;
+      scrub_interval_q <= SCRUB_INTERVAL_RESET;
+    end else begin
+      upd_in_valid     <= upd_valid;
+      scrub_interval_q <= scrub_interval;
+    end
+  end
+
+  always_ff @(posedge upd_in_clk) begin
+    if (!reset_n) begin
+      upd_in_sub    <= 1'b0;
+      upd_in_row    <= '0;
+      upd_in_data   <= '0;
+      upd_in_mask   <= '0;
+      upd_in_inject <= '0;
+    end else begin
+      upd_in_sub    <= upd_sub;
+      upd_in_row    <= upd_row;
+      upd_in_data   <= upd_data;
+      upd_in_mask   <= upd_mask;
+      upd_in_inject <= upd_inject;
+    end
+  end
+
+  // ==========================================================================
   // Update encode
   // ==========================================================================
 
@@ -69,11 +118,11 @@ module lmt_bank
   logic [WORD_W-1:0] upd_word;
 
   lmt_ecc_encode u_update_encode (
-    .entry (upd_data),
+    .entry (upd_in_data),
     .word  (upd_encoded)
   );
 
-  assign upd_word = upd_encoded ^ inject_mask(upd_inject);
+  assign upd_word = upd_encoded ^ inject_mask(upd_in_inject);
 
   // ==========================================================================
   // Sub-banks
@@ -86,8 +135,8 @@ module lmt_bank
   // sub-bank steering
   assign sub_req_valid[0] = req_valid & ~req_sub;
   assign sub_req_valid[1] = req_valid & req_sub;
-  assign sub_upd_valid[0] = upd_valid & ~upd_sub;
-  assign sub_upd_valid[1] = upd_valid & upd_sub;
+  assign sub_upd_valid[0] = upd_in_valid & ~upd_in_sub;
+  assign sub_upd_valid[1] = upd_in_valid & upd_in_sub;
 
   for (genvar sub = 0; sub < 2; sub++) begin : g_subbank
     lmt_subbank u_subbank (
@@ -106,12 +155,12 @@ module lmt_bank
       .rsp_tag           (rsp_tag[sub*TAG_W +: TAG_W]),
       .rsp_data          (rsp_data[sub*WORD_W +: WORD_W]),
       .upd_valid         (sub_upd_valid[sub]),
-      .upd_row           (upd_row),
+      .upd_row           (upd_in_row),
       .upd_word          (upd_word),
-      .upd_mask          (upd_mask),
-      .upd_inject        (upd_inject),
+      .upd_mask          (upd_in_mask),
+      .upd_inject        (upd_in_inject),
       .upd_credit        (upd_credit[sub]),
-      .scrub_interval    (scrub_interval),
+      .scrub_interval    (scrub_interval_q),
       .err_corrected     (err_corrected[sub]),
       .err_uncorrectable (err_uncorrectable[sub]),
       .err_row           (err_row[sub*ROW_W +: ROW_W]),

@@ -12,3 +12,9 @@ gds   = "build/lmt_tile/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after synthesis and chained by location after placement"

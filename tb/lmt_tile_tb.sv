@@ -12,16 +12,20 @@ module lmt_tile_tb;
   // Bench limits
   // ==========================================================================
 
-  localparam int  RESET_CYCLES      = 16;
-  localparam int  REG_RESET_CYCLES  = 8;
-  localparam real REG_PERIOD        = 5.0;
-  localparam real REG_PHASE         = 0.35;
-  localparam int  LATENCY_TARGET    = 13;
-  localparam real THROUGHPUT_TARGET = 6.0;
-  localparam int  WORKLOAD_CYCLES   = 4000;
+  localparam int  RESET_CYCLES       = 16;
+  localparam int  REG_RESET_CYCLES   = 8;
+  localparam real REG_PERIOD         = 5.0;
+  localparam real REG_PHASE          = 0.35;
+  localparam int  LATENCY_TARGET     = 13;
+  localparam real THROUGHPUT_TARGET  = 6.0;
+  localparam int  WORKLOAD_CYCLES    = 4000;
   localparam int  PERMUTATION_CYCLES = 2048;
-  localparam int  MAX_ERRORS        = 20;
-  localparam int  PLANTED_ROWS      = 24;
+  localparam int  PLANTED_ROWS       = 24;
+  localparam int  HOTSPOT_CYCLES     = 80;
+  localparam int  SWEEP_ROW          = 200;
+  localparam int  OVERDUE_ROWS       = 9;
+  localparam int  BURSTS             = 8;
+  localparam int  MAX_ERRORS         = 20;
 
   // ==========================================================================
   // Clocks and resets
@@ -117,14 +121,6 @@ module lmt_tile_tb;
   bit           bench_armed;
   longint       watchdog_cycles;
 
-  initial begin
-    table_model     = new();
-    regs            = new();
-    errors          = 0;
-    bench_armed     = 1'b0;
-    watchdog_cycles = 40000;
-  end
-
   task automatic finish_bench();
     $display("summary: test %s, %0d cycles, %0d lookups answered, %0d updates applied, %0d errors",
              test, cycle, answered_lookups, updates_applied, errors);
@@ -192,13 +188,19 @@ module lmt_tile_tb;
   int           last_latency;
   longint       ready_allowed_cycle;
   longint       core_release_cycle;
+  longint       planned_accept [CLIENTS];
+  int           late_probes;
+  int           timed_probes;
 
   initial begin
     for (int c = 0; c < CLIENTS; c++) begin
       for (int t = 0; t < TAGS; t++)
         outstanding[c][t].valid = 1'b0;
       client_accepts[c] = 0;
+      planned_accept[c] = 0;
     end
+    late_probes         = 0;
+    timed_probes        = 0;
     observe             = 1'b0;
     pending_lookups     = 0;
     accepted_lookups    = 0;
@@ -233,6 +235,11 @@ module lmt_tile_tb;
       fail($sformatf("bench reused client %0d tag %0d", c, tag));
     else
       pending_lookups++;
+    if (planned_accept[c] != 0) begin
+      timed_probes++;
+      if (cycle != planned_accept[c])
+        late_probes++;
+    end
     outstanding[c][tag] = request;
     accepted_lookups++;
     client_accepts[c]++;
@@ -383,8 +390,12 @@ module lmt_tile_tb;
           have = 1'b1;
         end
         if (have && free_tag(c, tag)) begin
-          if (from_queue)
+          planned_accept[c] = 0;
+          if (from_queue) begin
+            if (directed[c][0].not_before > cycle)
+              planned_accept[c] = directed[c][0].not_before;
             void'(directed[c].pop_front());
+          end
           next_tag[c]                <= (int'(tag) + 1) % TAGS;
           lk_req_valid[c]            <= 1'b1;
           lk_req_key[c*64 +: 64]     <= key;
@@ -416,7 +427,7 @@ module lmt_tile_tb;
   longint      upd_stalls;
   longint      updates_applied;
   longint      upd_dropped;
-  longint      probe_update_cycle;
+  longint      last_update_cycle;
 
   initial begin
     upd_rate           = 0;
@@ -425,7 +436,7 @@ module lmt_tile_tb;
     upd_stalls         = 0;
     updates_applied    = 0;
     upd_dropped        = 0;
-    probe_update_cycle = 0;
+    last_update_cycle  = 0;
     upd_current.data         = '0;
     upd_current.probe_client = -1;
     upd_tvalid = 1'b0;
@@ -486,13 +497,13 @@ module lmt_tile_tb;
       upd_dropped++;
       return;
     end
+    last_update_cycle = cycle;
     read_status = table_model.update(int'(index), mask, upd_tdata[119:0], regs.inject, cycle);
     regs.inject = '0;
     if (read_status != STATUS_CLEAN)
       regs.count(read_status, int'(index));
     updates_applied++;
     if (upd_current.probe_client >= 0) begin
-      probe_update_cycle = cycle;
       for (int k = 0; k < 3; k++) begin
         probe.op         = 3'd4;
         probe.key        = {52'($urandom), index};
@@ -550,7 +561,6 @@ module lmt_tile_tb;
   int          csr_finished;
   logic [31:0] csr_result [int];
   bit          csr_dropped [int];
-  longint      csr_start_cycle;
 
   initial begin
     csr_busy             = 1'b0;
@@ -558,7 +568,6 @@ module lmt_tile_tb;
     csr_present_in_reset = 1'b0;
     csr_tickets          = 0;
     csr_finished         = 0;
-    csr_start_cycle      = 0;
     csr_current.ticket   = -1;
     csr_req   = 1'b0;
     csr_we    = 1'b0;
@@ -603,7 +612,6 @@ module lmt_tile_tb;
       op.in_reset = !reg_rst_n;
       csr_current = op;
       csr_busy    = 1'b1;
-      csr_start_cycle = cycle;
       csr_req     <= 1'b1;
       csr_we      <= op.write;
       csr_addr    <= op.address;
@@ -712,7 +720,7 @@ module lmt_tile_tb;
     endtask
 
     // ========================================================================
-    // Sequence helpers
+    // Common steps
     // ========================================================================
 
     static task automatic wait_cycles(int count);
@@ -970,16 +978,21 @@ module lmt_tile_tb;
         fail($sformatf("permutation: %0d responses in %0d cycles, expected 8 per cycle",
                        answered_lookups - answered, PERMUTATION_CYCLES));
 
-      // every client on one sub-bank
-      gen_subbank = $urandom_range(0, SUBBANKS - 1);
-      gen_mode    = GEN_HOTSPOT;
-      wait_cycles(50);
-      start = accepted_lookups;
-      wait_cycles(400);
-      rate = real'(accepted_lookups - start) / 400.0;
+      // every client on one sub-bank, each sub-bank in turn
+      gen_mode = GEN_HOTSPOT;
+      answered = 0;
+      for (int sub = 0; sub < SUBBANKS; sub++) begin
+        // the previous hot spot's backlog drains for up to 80 cycles
+        gen_subbank = sub;
+        wait_cycles(100);
+        start = accepted_lookups;
+        wait_cycles(HOTSPOT_CYCLES);
+        answered += accepted_lookups - start;
+      end
+      rate = real'(answered) / real'(SUBBANKS * HOTSPOT_CYCLES);
       $display("FIGURE hotspot_lookups_per_cycle %.2f", rate);
       if (rate < 0.9)
-        fail($sformatf("hot spot on sub-bank %0d: %.2f lookups per cycle, one per cycle expected", gen_subbank, rate));
+        fail($sformatf("hot spot: %.2f lookups per cycle, one per cycle expected", rate));
       drain();
     endtask
 
@@ -990,6 +1003,7 @@ module lmt_tile_tb;
     static task automatic test_updates();
       logic [11:0] indices [$];
       logic [11:0] index;
+      longint      dropped;
       longint      stalls;
       longint      first;
       longint      start;
@@ -1016,46 +1030,53 @@ module lmt_tile_tb;
       drain();
 
       // all-zero mask: dropped, and INJECT stays armed
-      index = indices[0];
+      index   = indices[0];
+      dropped = upd_dropped;
       csr_write(ADDR_INJECT, {16'h0, inject_one(5)});
       send_update(index, 15'h0, random_entry());
       wait_updates();
+      if (upd_dropped != dropped + 1)
+        fail("all-zero-mask beat not accepted");
       wait_cycles(VISIBILITY);
       csr_check(ADDR_INJECT, {16'h0, inject_one(5)}, "INJECT after an all-zero-mask beat");
       lookup_index_direct(0, index);
       drain();
       csr_write(ADDR_INJECT, 32'h0);
 
-      // back-to-back read-modify-writes to one row, looked up meanwhile
-      index = 12'($urandom);
-      gen_list.delete();
-      gen_list.push_back(index);
-      gen_clients = 8'h0F;
-      gen_rate    = 50;
-      gen_mode    = GEN_LIST;
-      stalls      = upd_stalls;
-      for (int i = 0; i < 16; i++)
-        send_update(index, random_partial_mask(), random_entry());
-      wait_updates();
-      if (upd_stalls == stalls)
-        fail("upd_tready never fell during 16 back-to-back read-modify-writes to one row");
-      wait_cycles(VISIBILITY + 8);
-      lookup_index_direct(7, index);
-      drain();
+      // back-to-back read-modify-writes to one row, looked up meanwhile,
+      // in every sub-bank
+      for (int sub = 0; sub < SUBBANKS; sub++) begin
+        index = make_index($urandom_range(0, ROWS - 1), sub);
+        gen_list.delete();
+        gen_list.push_back(index);
+        gen_clients = 8'h0F;
+        gen_rate    = 50;
+        gen_mode    = GEN_LIST;
+        stalls      = upd_stalls;
+        for (int i = 0; i < 12; i++)
+          send_update(index, (i == 6) ? 15'h7FFF : random_partial_mask(), random_entry());
+        wait_updates();
+        if (upd_stalls == stalls)
+          fail($sformatf("upd_tready never fell during 12 back-to-back updates to index %03h", index));
+        wait_cycles(VISIBILITY + 8);
+        lookup_index_direct(7, index);
+        drain();
+      end
 
-      // mixed masks on four rows of two sub-banks against lookups of them
+      // mixed masks on two rows of every sub-bank against lookups of them,
+      // one beat offered every cycle
       gen_list.delete();
       upd_list.delete();
-      for (int k = 0; k < 4; k++) begin
-        index = make_index($urandom_range(0, ROWS - 1), (k < 2) ? 2 : 5);
+      for (int k = 0; k < 2 * SUBBANKS; k++) begin
+        index = make_index($urandom_range(0, ROWS - 1), k % SUBBANKS);
         gen_list.push_back(index);
         upd_list.push_back(index);
       end
       gen_clients = 8'hFF;
       gen_rate    = 100;
       gen_mode    = GEN_LIST;
-      upd_rate    = 2;
-      wait_cycles(800);
+      upd_rate    = 1;
+      wait_cycles(1200);
       drain();
       upd_list.delete();
 
@@ -1076,6 +1097,10 @@ module lmt_tile_tb;
       end
       gen_clients = 8'hFF;
       drain();
+      $display("visibility: %0d timed lookups, %0d accepted late", timed_probes, late_probes);
+      if (late_probes != 0 || timed_probes != 48)
+        fail($sformatf("visibility: %0d of %0d timed lookups accepted, %0d of them not %0d to %0d cycles after their beat",
+                       timed_probes, 48, late_probes, VISIBILITY, VISIBILITY + 2));
 
       // update beat rate, full masks spread over the table
       first = upd_accepts;
@@ -1285,8 +1310,10 @@ module lmt_tile_tb;
       logic [11:0] repaired;
       logic [11:0] scrubbed [4];
       logic [11:0] broken;
+      logic [14:0] mask;
       int          data_bit;
-      watchdog_cycles = 20000;
+      int          cleaned [SUBBANKS];
+      watchdog_cycles = 60000;
       start_up(1'b1);
       table_model.scrub_may_clean = 1'b0;
       observe = 1'b1;
@@ -1343,6 +1370,60 @@ module lmt_tile_tb;
       wait_cycles(VISIBILITY);
       ecc_lookups(index, STATUS_CORRECTED, 2, "error injected on a read-modify-write");
 
+      // every code position in every sub-bank, then a partial update over it
+      for (int sub = 0; sub < SUBBANKS; sub++) begin
+        for (int position = 0; position < 128; position++)
+          plant_error(make_index(SWEEP_ROW + position, sub), random_entry(), inject_one(position));
+        for (int position = 0; position < 128; position++)
+          lookup_index_direct(position % CLIENTS, make_index(SWEEP_ROW + position, sub));
+        wait_lookups();
+      end
+      for (int sub = 0; sub < SUBBANKS; sub++)
+        for (int position = 0; position < 128; position++)
+          send_update(make_index(SWEEP_ROW + position, sub), random_partial_mask(), random_entry());
+      wait_updates();
+      wait_cycles(VISIBILITY);
+      for (int sub = 0; sub < SUBBANKS; sub++)
+        for (int position = 0; position < 128; position++)
+          lookup_index_direct(position % CLIENTS, make_index(SWEEP_ROW + position, sub));
+      drain();
+      check_registers("after the code position sweep");
+
+      // Injection on a read-modify-write in every sub-bank: in a merged byte,
+      // in a kept byte and in a check bit. Then a double error in each.
+      for (int sub = 0; sub < SUBBANKS; sub++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          index    = make_index(SWEEP_ROW + 132 + kind, sub);
+          data_bit = $urandom_range(0, 119);
+          mask     = random_partial_mask();
+          if (kind == 0)
+            mask[data_bit / 8] = 1'b1;
+          if (kind == 1)
+            mask[data_bit / 8] = 1'b0;
+          if (kind == 2)
+            data_bit = $urandom_range(120, 127);
+          csr_write(ADDR_INJECT, {16'h0, inject_one(data_bit)});
+          send_update(index, mask, random_entry());
+          wait_updates();
+        end
+        plant_error(make_index(SWEEP_ROW + 131, sub), random_entry(), inject_two($urandom_range(0, 63), $urandom_range(64, 127)));
+      end
+      wait_cycles(VISIBILITY);
+      for (int sub = 0; sub < SUBBANKS; sub++)
+        for (int kind = 0; kind < 3; kind++)
+          lookup_index_direct(sub, make_index(SWEEP_ROW + 132 + kind, sub));
+      drain();
+
+      // Eight uncorrectable reads in one cycle: the counter adds all of them
+      // and LAST_UNCORRECTABLE keeps the lowest sub-bank.
+      for (int round = 0; round < 2; round++) begin
+        for (int sub = 0; sub < SUBBANKS; sub++)
+          lookup_index_direct(sub, make_index(SWEEP_ROW + 131, sub));
+        drain();
+        regs.last_index = make_index(SWEEP_ROW + 131, 0);
+        check_registers("after eight uncorrectable reads in one cycle");
+      end
+
       // counter clear
       csr_write(ADDR_CONTROL, 32'h1);
       check_registers("after counter clear");
@@ -1373,6 +1454,40 @@ module lmt_tile_tb;
       foreach (scrubbed[k])
         ecc_lookups(scrubbed[k], STATUS_CLEAN, 2, "read after the scrub write-back");
       ecc_lookups(broken, STATUS_UNCORRECTABLE, 1, "uncorrectable word after the scrub");
+
+      // Conflict-free traffic leaves no idle slot, so only overdue scrub
+      // reads move the walks, one row in two intervals. The walks stand at
+      // row 13 at most.
+      table_model.scrub_may_clean = 1'b1;
+      for (int r = 13; r < 13 + OVERDUE_ROWS; r++)
+        for (int sub = 0; sub < SUBBANKS; sub++)
+          plant_error(make_index(r, sub), random_entry(), inject_one($urandom_range(0, 127)));
+      wait_cycles(VISIBILITY);
+      gen_shift   = 0;
+      gen_clients = 8'hFF;
+      gen_rate    = 100;
+      gen_mode    = GEN_PERMUTATION;
+      wait_cycles(20);
+      csr_write(ADDR_SCRUB_INTERVAL, 32'h1);
+      wait_cycles(64 * 2 * OVERDUE_ROWS);
+      csr_write(ADDR_SCRUB_INTERVAL, 32'h0);
+      drain();
+      observations.delete();
+      for (int r = 13; r < 13 + OVERDUE_ROWS; r++)
+        for (int sub = 0; sub < SUBBANKS; sub++)
+          lookup_index_direct((r + sub) % CLIENTS, make_index(r, sub));
+      drain();
+      for (int sub = 0; sub < SUBBANKS; sub++)
+        cleaned[sub] = 0;
+      foreach (observations[n])
+        if (observations[n].status == STATUS_CLEAN)
+          cleaned[observations[n].index % SUBBANKS]++;
+      for (int sub = 0; sub < SUBBANKS; sub++) begin
+        $display("overdue scrub: sub-bank %0d wrote back %0d of %0d rows without idle slots", sub, cleaned[sub], OVERDUE_ROWS);
+        if (cleaned[sub] < OVERDUE_ROWS / 3)
+          fail($sformatf("overdue scrub: sub-bank %0d wrote back %0d of %0d rows in %0d intervals of 64 cycles without idle slots",
+                         sub, cleaned[sub], OVERDUE_ROWS, 2 * OVERDUE_ROWS));
+      end
       observe = 1'b0;
     endtask
 
@@ -1393,6 +1508,10 @@ module lmt_tile_tb;
       int          offset;
       int          swept;
       int          first_step;
+      int          worst;
+      int          bound;
+      longint      stale;
+      entry_t      final_entry;
       bit          timed;
       timed_beat_t plan [$];
       timed_beat_t step;
@@ -1505,6 +1624,39 @@ module lmt_tile_tb;
       for (int r = 0; r < PLANTED_ROWS; r++)
         foreach (subbanks[k])
           lookup_index_direct((r + k) % CLIENTS, make_index(r, subbanks[k]));
+      drain();
+
+      // Bursts of four partial updates to one row, looked up every cycle by
+      // one client, so that scrub reads in the sub-bank turn overdue. The
+      // bound is the first offset from the last beat after which no lookup
+      // returns an older entry.
+      worst   = 0;
+      observe = 1'b1;
+      for (int b = 0; b < BURSTS; b++) begin
+        index = make_index(100 + b, 0);
+        while ((cycle - scrub_seen[0]) % 64 != (64 / BURSTS) * b)
+          wait_cycles(1);
+        observations.delete();
+        for (int i = 0; i < 4; i++)
+          send_update(index, random_partial_mask(), random_entry());
+        for (int t = 0; t < 60; t++) begin
+          lookup_index_direct(0, index);
+          wait_cycles(1);
+        end
+        wait_lookups();
+        final_entry = ecc_decode(table_model.latest(int'(index))).entry;
+        stale       = -1;
+        foreach (observations[n])
+          if (observations[n].entry != final_entry && observations[n].accepted > stale)
+            stale = observations[n].accepted;
+        bound = (stale < 0) ? 0 : int'(stale + 1 - last_update_cycle);
+        if (bound > worst)
+          worst = bound;
+      end
+      observe = 1'b0;
+      $display("FIGURE visibility_bound_cycles %0d", worst);
+      if (worst > VISIBILITY)
+        fail($sformatf("an update burst became visible %0d cycles after its last beat, bound %0d", worst, VISIBILITY));
       drain();
 
       // Interval 1 under random traffic: lookups keep flowing
@@ -1744,8 +1896,15 @@ module lmt_tile_tb;
 
   initial begin : main
     int failures;
-    rst_n     = 1'b1;
-    reg_rst_n = 1'b1;
+    table_model      = new();
+    regs             = new();
+    errors           = 0;
+    bench_armed      = 1'b0;
+    watchdog_cycles  = 40000;
+    rst_n_target     = 1'b1;
+    reg_rst_n_target = 1'b1;
+    rst_n            = 1'b1;
+    reg_rst_n        = 1'b1;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     failures = self_test();

@@ -1,0 +1,121 @@
+=============================================
+Cutworm-LMT Lookup-Memory Tile: Design Review
+=============================================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work started. Each finding was shown with a failing
+case, and the plan was changed to close it. The findings are listed below with the test or run that covers each.
+Bench runs are runs of the top-level testbench, named by their ``+test`` argument. A run marked planned does not
+exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R1
+     - A two-entry window held from E0 to E2 with a registered ready accepts at edges 1, 2, 4, 5, 7, so a client
+       gets 2 requests in 3 cycles and the tile 5.3 per cycle.
+     - serious
+     - Two-entry skid buffer at the port and a four-entry issue window after the hash. The oldest eligible entry
+       issues.
+     - Bench run permutation: every client valid in every cycle to its own sub-bank, one accept per client per
+       cycle.
+   * - R2
+     - Client ``c`` streams to sub-bank ``c``. With a 5 or 6 cycle credit loop and 4 credits a client issues 0.8
+       per cycle, 6.4 for the tile.
+     - serious
+     - No top register on the request path. Credits return from the bank straight to the client. The loop is 4
+       cycles and ``QUEUE_DEPTH`` is 4 to 6.
+     - Bench run permutation, figure ``permutation_lookups_per_cycle`` (8 expected).
+   * - R3
+     - Scrub read of row R at cycle g, full update of R granted at g+1 because the scrub read was not in the
+       in-flight table, write-back of the old word at g+2 loses the update. In the final revision a delayed
+       write-back after a drain loses counts.
+     - serious
+     - A scrub read enters the in-flight table at its grant until its write slot. The write-back is cancelled,
+       never delayed, when an update to the row waits or counts are pending.
+     - Murphi model runs messages, subbank lookups and subbank timed (the seeded fault without the in-flight
+       entry fails them). Bench run scrub_hazard: injected single-bit errors, a scrub due and same-row full and
+       partial updates swept across the scrub read.
+   * - R4
+     - A double error followed by a partial update is re-encoded clean, and later reads return wrong data with
+       status 0. The same holds for the final revision's drain.
+     - serious
+     - Poison pattern in ``c[0]`` and ``c[1]`` on a read-modify-write over an uncorrectable word, counted and
+       recorded. Only a full update clears it.
+     - Bench run ecc: errors injected in data and check bits, then a partial update and lookups.
+   * - R5
+     - Final revision: one counted lookup to row R, then a hot stream to the same sub-bank leaves no idle slot. The
+       drain never runs, the update to R waits and ``upd_tready`` stays low.
+     - serious
+     - A pending count that blocks an update raises its drain to full-buffer priority, or the update absorbs it.
+       Drain on a count or age threshold.
+     - Planned: final-revision bench run with this traffic, and a Murphi model of the drain.
+   * - R6
+     - With a toggle handshake a core reset alone after a write replays it or loses a write issued just after
+       the reset. A register reset alone starts a phantom transfer. A request during core reset reaches a
+       register file in reset.
+     - serious
+     - Four-phase level handshake, each half reset by both resets, ``csr_ack`` low while the core is in reset,
+       minimum reset lengths derived from the round trip.
+     - Bench runs resets_core, resets_reg and resets_both: each reset alone and both, in each cycle of a register
+       transfer, from a random start state, and an access in the first cycle after each reset.
+   * - R7
+     - Scrub interval 1 makes a scrub overdue in every cycle and stops every lookup and update. Interval 4 caps
+       the tile at about 5.9 lookups per cycle.
+     - serious
+     - Interval counted in units of 64 cycles, so the scrubber takes at most one slot in 64. The throughput run
+       uses the reset value.
+     - Bench run scrub_hazard at interval 1 under random traffic, figure
+       ``scrub_interval1_lookups_per_cycle``. Bench run workload at the reset value.
+   * - R8
+     - A synchronous reset through a synchronizer clears the port flops two or three edges after ``rst_n`` falls,
+       while the registered ready is still 1, so transfers are accepted as the reset takes effect.
+     - serious
+     - ``lmt_reset_sync`` asserts asynchronously (DFFASRHQNx1, out of the scan chains) and gates the ready and the
+       register acceptance directly.
+     - Bench run resets_core: reset asserted mid-traffic, no handshake completes while it is low.
+   * - R9
+     - All 1,072 response bus bits and about 700 other signals cross x = 150 um. A 60 um band gives 1,460 tracks
+       there, with only M6 over the keep-out, against about 1,800.
+     - serious
+     - Top band at least 72 um tall, derived at the keep-out column, confirmed by global routing before the
+       outline is frozen.
+     - Planned: global route of ``lmt_tile``, congestion report at the first placement and at RTL freeze.
+   * - R10
+     - A client strip of 475 x 9 um holds 2,880 um² of cells, 67% before the usual 8 to 24% growth, against 58%.
+     - serious
+     - Strip height from the routed area at 58%, about 11 um. Tile re-derived to about 490 x 195 um.
+     - Floorplan check (``flow/check_floorplan.tcl``, utilization against 58%) on the placed ``lmt_client``.
+       Planned: the same check on the routed database.
+   * - R11
+     - At 0.16 um² a cell the stated columns and band give at most 48.6% utilization in the bank partition with the
+       final netlist, against 54%.
+     - minor
+     - Column width and band height derived from the measured routed area at 54% at RTL freeze.
+     - Floorplan check (``flow/check_floorplan.tcl``) on the placed ``lmt_bank``. Planned: the same check on the
+       routed database with the final netlist.
+   * - R12
+     - The allocator loop is about 35 gate levels in one cycle, over 1 ns in LVT at the slow corner.
+     - minor
+     - Count flags registered so that few levels follow the pop. SLVT allowed in this block.
+     - Planned: placed timing report of ``lmt_tile``.
+   * - R13
+     - In the final revision a reserved opcode with the count flag set would count a hit on entry ``key[11:0]``.
+     - minor
+     - Count flag cleared for opcodes 5 to 7.
+     - Bench run registers checks the reserved-opcode response. Planned: final-revision count check.
+   * - R14
+     - A flip-flop behind a clock gate whose enable is low at power-up never sees its reset edge and stays
+       unknown.
+     - minor
+     - Every clock gate's enable includes its domain's reset.
+     - Four-state check in Icarus (``tb/lmt_xcheck_tb.sv``, ``make -f tb/tb.mk xcheck``): no control output
+       unknown after reset.

@@ -1,0 +1,703 @@
+=====================================
+Cutworm-LMT Lookup-Memory Tile: Plan
+=====================================
+
+1. Design
+=========
+
+Cutworm-LMT is the lookup-memory tile of a router forwarding ASIC. The chip carries 32 tiles as its on-die table
+pool, and each tile serves eight forwarding-pipeline clients. A tile holds 4,096 entries of 120 bits in 16 SRAMs
+of 256 x 128 bits, under a (128,120) SEC-DED code. Each client sends one lookup per cycle, with a 64-bit key that
+is hashed into one of four seeded table regions or with a direct index, and receives tagged responses out of
+order. The table is written through a 160-bit AXI4-Stream update input with byte masks, and it is configured
+through a register port on its own 200 MHz clock. A scrubber in each sub-bank repairs single-bit errors in the
+background.
+
+The tile is implemented in ASAP7 at 1.0 GHz, in a base revision and a final revision that adds per-entry hit
+counting. Both revisions share the outline, the pins and the macro positions. This plan is the specification
+with its floorplan and clocking. The behaviour at the ports and registers is specified in the interface document
+(Cutworm-LMT Lookup-Memory Tile: Interface).
+
+2. Levels and Names
+===================
+
+The tile is built in three levels. The bank and client partitions are hardened once and placed in the top. The
+levels are listed below with the first cell estimates.
+
+============== ================ ================================ ============== ==============
+Level          Module           Instances                        Base cells     Final cells
+============== ================ ================================ ============== ==============
+tile top       ``lmt_tile``     one                              13,000         13,000
+bank           ``lmt_bank``     ``u_bank0`` to ``u_bank3``       4 x 20,000     4 x 22,000
+client         ``lmt_client``   ``u_client``                     18,000         18,000
+whole tile                                                       111,000        119,000
+============== ================ ================================ ============== ==============
+
+The top contains the reset synchronizers ``u_core_reset`` and ``u_reg_reset``, the response allocator
+``u_alloc``, the 8 x 8 response crossbar ``u_xbar``, the update unit ``u_update`` and the register block
+``u_regs``. Request steering is wiring and decode. The clocks are ``clk`` (core) and ``reg_clk`` (register). The
+modes are ``func`` and ``shift``. Top ports use the prefixes ``lk_`` (lookups), ``upd_`` (update stream),
+``csr_`` (register port) and ``scan_``. The final revision is a variant of each level's configuration, not a new
+level.
+
+Each bank partition holds two sub-banks. A sub-bank owns two SRAMs, a request queue per client, a two-entry
+update queue, an arbiter, an in-flight table, a scrubber and an eight-slot output buffer. The client partition
+holds eight port units, each with a skid buffer, a hash unit, a four-entry issue window, eight credit counters and
+a response register.
+
+3. Lookup Pipeline and Latency
+==============================
+
+Every stage below is one core cycle. Edge E0 is the rising edge at which the port accepts a request. The stages
+are given in the following table.
+
+====== ========= =============================================================================================
+Edge   Level     Stage
+====== ========= =============================================================================================
+E0     client    two-entry skid buffer, ``lk_req_ready`` is a register
+E1     client    CRC fold, seed term and sub-bank decode into the four-entry issue window
+E2     client    oldest window entry with a credit for its sub-bank issues, output register ``iss_*``,
+                 credit counter decremented
+E3     bank      write into the client's queue of the target sub-bank, the top's steering is wiring
+E4     bank      arbiter grant, SRAM samples address and enable, ``req_credit`` and notice registers
+E5     bank      read data and syndrome register. Client credit counter increments. Top allocator count
+                 increments from the notice
+E6     bank      correction and status, write into the output buffer. Top allocator registers its pops
+E7     bank      output buffer read on the pop, output register ``rsp_*``
+E8     top       client's 8:1 crossbar select into the crossbar register
+E9     client    response register driving ``lk_rsp_*``
+====== ========= =============================================================================================
+
+A request accepted at E0 is presented on ``lk_rsp_valid`` in the cycle after E9, so the conflict-free latency is
+9 cycles against the specification's limit of 13. The 4 cycles of margin are not spent on distance. A stage added
+later needs a placed timing report that shows that the path cannot close otherwise.
+
+4. Credit Loops and Buffer Sizes
+================================
+
+4.1 Credit Loops
+----------------
+
+Each client holds one credit counter per sub-bank, preset to ``QUEUE_DEPTH``. The credit is taken at issue (E2).
+The bank frees the queue entry at its grant, which is at E4 at the earliest because the arbiter may grant the
+entry written at E3. The bank registers the credit at E4, the client's counter increments at E5, and the issue at
+E6 can use it. The loop is therefore 4 cycles. A client that sends every lookup to one sub-bank keeps one issue
+per cycle going only if it holds at least 4 credits, so ``QUEUE_DEPTH`` must be at least 4. The top adds no
+register on this loop, to avoid a 5 or 6 cycle loop that would limit a streaming client to 0.8 lookups per cycle.
+
+The update unit in the top holds 2 credits for each sub-bank's update queue. A beat leaves the top's output
+register at edge U, enters the bank's input register at U + 1, is written into the queue at U + 2 and is granted at
+U + 3 at the earliest. The bank registers the returned credit at that grant, the top's counter increments at U + 4,
+and the next beat can leave at U + 5. The update loop is therefore 5 cycles, and 2 credits let one sub-bank take 2
+beats in 5 cycles. Beats to different sub-banks use different credits, so the stream runs at one beat per cycle
+when its beats spread over the sub-banks. The specified load of one update in 16 cycles needs a small part of that.
+An update whose mask is partial also holds its sub-bank's row for the 4 cycles of its read-modify-write, which only
+delays a following update to the same row.
+
+4.2 Buffers
+-----------
+
+The buffer sizes and their reasons are given below.
+
+======================== ======== =================================================================================
+Buffer                   Size     Reason
+======================== ======== =================================================================================
+client skid buffer       2        a registered ready sustains one request per cycle with two entries
+issue window             4        lets a request whose sub-bank has no credit be passed by younger ones. A
+                                  two-entry window held from E0 to E2 accepts only 2 of 3 cycles
+request queue            4        per client and sub-bank, ``QUEUE_DEPTH``, covers the 4-cycle credit loop
+output buffer            8        per sub-bank. A slot is reserved from grant (E4) to pop (E7), 4 slots at one
+                                  grant per cycle, so 8 slots cover the conflict-free rate twice
+update skid buffer       2        a registered ``upd_tready`` sustains one beat per cycle
+update queue             2        per sub-bank, with 2 credits held in the top. The stream carries one update
+                                  in 16 cycles on average
+in-flight table          3        one entry per cycle between a read and its write slot (offset 3)
+======================== ======== =================================================================================
+
+The output buffer counts a slot as taken from the lookup's grant, not from the write of its response two cycles
+later, and a lookup is granted only while a slot is free by that count. A response therefore never finds the
+buffer full. A pop takes the named client's response in the lowest slot, so responses of one client from one
+sub-bank can leave in any order.
+
+4.3 Sub-bank Arbitration
+------------------------
+
+Each sub-bank arbiter grants one SRAM access in every cycle. Its requesters in priority order are:
+
+#. the reserved write slot of a read-modify-write or scrub read, 3 cycles after the read,
+#. an overdue scrub read,
+#. the head of the update queue,
+#. the eight client queues, round robin,
+#. a scrub read in an otherwise idle cycle.
+
+An update and a scrub read are eligible only when their row matches no entry of the in-flight table, and an
+ineligible requester is passed over. Lookups never check the table. A read-modify-write or scrub read enters the
+table at its grant and leaves at its write slot. Both kinds use one write-slot offset of 3 cycles, so two reserved
+slots never fall in the same cycle. The offset gives the read one cycle into the read register, one for
+correction and merge into the slot register, and one for encoding into the SRAM write pins, so neither the
+syndrome nor the encoder shares a cycle with the SRAM access. The reserved slot is always used, and the SRAM
+stays idle in it when a scrub write-back is not needed or is cancelled. The arbiter therefore never waits for the
+syndrome.
+
+The in-flight table is a shift register of three positions indexed by the cycles left to the write slot. Row
+matches against it are kept as registered flags next to each update-queue entry and next to the scrub pointer, so
+the arbiter reads one flag per requester and no comparator lies in its loop.
+
+4.4 Update Visibility
+---------------------
+
+The interface document gives a visibility bound of 32 cycles. The derivation below counts edges from the
+acceptance of an update beat at edge A. A lookup accepted at edge L reads its SRAM at L + 4 at the earliest.
+
+========================================================= ============ ============================================
+Step                                                      Edge         Note
+========================================================= ============ ============================================
+beat accepted into the top's skid buffer                  A
+sent under a credit, top output register                  A + 1        no wait
+bank input register                                       A + 2
+written into the sub-bank's update queue                  A + 3
+full write, or read of a read-modify-write                A + 4        head of queue, row not in flight
+write slot of a read-modify-write                         A + 7        offset 3
+row held by each earlier same-row access                  4 cycles     read, 2 cycles, write slot
+earlier same-row accesses in the worst case               5            1 granted at A, 1 overdue scrub read, 2
+                                                                       queued and 1 buffered updates
+own read in the worst case                                A + 21       5 x 4 cycles and 1 idle-slot scrub read
+                                                                       of another row
+own write slot in the worst case                          A + 24
+first lookup that reads after it                          L = A + 21   L + 4 > A + 24
+========================================================= ============ ============================================
+
+The top holds 2 credits per sub-bank, so at most 2 beats to one sub-bank are between the top's output register
+and the head of its queue, and a third waits in the skid buffer. A beat gets the credit freed by the grant of the
+beat two places ahead of it and reaches the queue 4 edges after that grant, so the credit return is hidden behind
+the 4-cycle row hold of the beat directly ahead. At most one scrub read is pending in a sub-bank, and the next
+interval start is at least 64 cycles away, so the window holds either one overdue or one idle-slot scrub read.
+The table counts both, which makes it conservative by one cycle. Lookups never delay an update, because the update
+head has priority over the client queues.
+
+Inside the sub-bank the cycle model gives an exact bound: an update is in the SRAM at most 15 edges after it was
+written into the update queue at a write-slot offset of 3 (run "subbank timed" in section 11.2, which fails at
+14). The derivation above agrees with it: the beat enters the queue at A + 12 in that case and is written 12 edges
+later, at A + 24. The port-level bound itself rests on this hand derivation, not on the models, which
+leave out the top's skid buffer, output register and credit counters. The specification's 32 cycles keep 11 cycles
+of margin. The bench run updates measures it with lookups accepted exactly 32 cycles after the beat while the
+other clients load the same sub-bank.
+
+5. Throughput
+=============
+
+The specification asks for at least 6 lookups per cycle on uniform random indices, with one update in 16 cycles
+and the scrubber at its reset interval. Without conflicts (every client to its own sub-bank) every stage passes
+one lookup per client per cycle: the skid buffer and the window sustain one request per cycle, the credit loop is
+covered by the queue depth, each sub-bank grants one lookup per cycle, the allocator matches one pop per
+sub-bank and client, and each client's crossbar slice delivers one response per cycle. The tile then returns 8
+lookups per cycle.
+
+With uniform random indices the eight clients collide on sub-banks. At the target of 6 lookups per cycle each
+sub-bank serves on average 0.75 lookups per cycle, and the buffers absorb the collisions: the issue window lets a
+client pass a request whose sub-bank has no credit, the request queues hold 4 lookups per client and sub-bank,
+and the output buffer lets a sub-bank run ahead of the allocator. When several sub-banks hold responses for one
+client, a single allocator iteration leaves sub-banks unmatched that a second iteration can still pair, so the
+allocator runs two iterations in every cycle. The other users of the SRAMs take little of the capacity, as the
+following table shows.
+
+========================================== ====================== =================================
+Load                                       Slots per cycle        Share of 8 slots per cycle
+========================================== ====================== =================================
+updates, one in 16 cycles, all partial     2 / 16 = 0.125         1.6%
+scrub at interval 16, read and slot        8 x 2 / 1,024          0.2%
+scrub at interval 1, read and slot         8 x 2 / 64             3.1%
+========================================== ====================== =================================
+
+The figure is measured by the bench's workload run and printed as ``lookups_per_cycle`` (to be measured).
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is a first estimate from about 0.16 um\ :sup:`2` a cell. It is resized at RTL freeze from the measured
+routed areas and then fixed for both revisions. The regions are listed below, from north to south.
+
+===================== ======================== ===========================================================
+Region                Size (um)                Contents
+===================== ======================== ===========================================================
+tile                  490 x 195 (2.5:1)
+bank row, north       4 x (116 x 112)          ``u_bank0`` to ``u_bank3`` west to east, all R0
+channels              6 wide                   between bank partitions, limit 12
+top band              490 x 72                 crossbar, allocator, update unit, register block,
+                                               monitor keep-out
+client strip, south   490 x 11                 ``u_client``, clients 0 to 7 west to east
+===================== ======================== ===========================================================
+
+The width is 4 x 116 um of bank partitions and 3 x 6 um of channels, 482 um, with 4 um at each end. The height
+is 112 um of bank row, 72 um of band and 11 um of client strip, 195 um.
+
+6.2 Bank Partition
+------------------
+
+The four SRAMs (16.72 x 84 um each, pins on one long edge on M4) stand upright along the north edge of the
+partition. The two SRAMs of a sub-bank face each other across a datapath column that holds the SRAM drivers, the
+read select, the syndrome and the correction. The kit's SRAM has its pins on its west edge, so the western SRAM of
+each pair is mirrored (MY) to face the column. The two pairs stand back to back in the middle, with no column at
+the partition's east and west edges. A band along the south edge holds the request queues, the arbiters and the
+output buffers. Every partition pin is on the south edge: sub-bank 0's response, credit, notice and error pins
+under its west half, sub-bank 1's under its east half, and the request and update buses of both sub-banks in the
+middle. The geometry at the first estimate is derived below.
+
+========================================= ================= =======================================
+Quantity                                  Value             Derivation
+========================================= ================= =======================================
+partition area                            12,992 um²        116 x 112
+macro area                                5,618 um²         4 x 16.72 x 84
+area for cells                            7,374 um²         12,992 - 5,618
+SRAM row height                           84 um             macro height
+south band height                         27.8 um           112 - 84, on the 0.27 um row grid
+datapath column width                     24.6 um           (116 - 4 x 16.72) / 2
+final netlist cell area                   3,520 um²         22,000 x 0.16
+utilization with the final netlist        47.7%             3,520 / 7,374, against 54%
+========================================= ================= =======================================
+
+At the first estimate the macros set the outline and the utilization stays under the specification's 54%. To
+reach 54% the area for cells must shrink to 3,520 / 0.54 = 6,519 um², a partition of about 12,137 um² (for
+example 116 x 105 um). The column width and band height are therefore set from the measured routed area at RTL
+freeze.
+
+6.3 Client Strip
+----------------
+
+The client partition holds about 18,000 cells, 2,880 um² at 0.16 um² a cell. At the specification's 58% it
+needs 4,966 um², which over a usable length of 475 um is 10.5 um, so the strip is about 11 um tall. A strip of
+9 um would be at 67% before the usual 8 to 24% growth in placement. Each client's port unit sits in its eighth of
+the strip, below its crossbar slice. Its lookup pins are on the south edge and its pins to the top on the north
+edge, both within that eighth. The height is fixed from the routed area at RTL freeze.
+
+6.4 Top Band and Monitor Keep-out
+---------------------------------
+
+The chip's process and temperature monitor needs a 20 x 20 um keep-out with no cells and no routing on M1 to M5.
+It is placed at x 140 to 160 um and y 30 to 50 um from the tile's lower-left corner, between the client strip and
+the bank row. Each client's crossbar slice (8:1 select and E8 register) sits in the band above its port unit. The
+eight sub-bank response buses of 134 bits (128 data and 6 tag) run the band's length on M4 and M6, so every one of
+them crosses the keep-out's column. The band height is set there, as derived below.
+
+=============================================== ===================== =====================================
+Quantity                                        Value                 Derivation
+=============================================== ===================== =====================================
+response bus bits crossing x = 150 um           1,072                 8 x 134
+other signals crossing x = 150 um               about 700             requests, credits, updates, control
+signals to pass                                 about 1,800
+tracks beside the keep-out                      30 per um of height   usable horizontal tracks
+tracks over the keep-out                        13 per um             M6 only
+tracks in a band of height H                    30 (H - 20) + 13 x 20 = 30 H - 340
+required height                                 72 um                 30 H - 340 >= 1,800 gives H >= 71.3
+=============================================== ===================== =====================================
+
+A band of 60 um gives only 1,460 tracks at the keep-out. Global routing of the top confirms the height before the
+outline is frozen.
+
+6.5 Pins and Layers
+-------------------
+
+Client pins are on the south edge, each client within its eighth. The update, register, clock, reset and scan
+pins are on the west edge. The partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
+
+7. Power
+========
+
+The specification limits static IR drop to 3% per rail. A cell inside a partition sees the drop of the top's grid
+down to the partition's grid pins plus the drop inside the partition, so the limit is divided between the levels
+as follows.
+
+============== ============ =============================================================
+Level          Share        Grid
+============== ============ =============================================================
+partition      1.0%         own grid up to M6 grid pins, M5 straps over the SRAMs
+top            2.0%         M8 and M9 straps, joined through M7 to the partitions' M6 grid pins
+tile           3.0%         sum of the two
+============== ============ =============================================================
+
+Each SRAM is counted at 3 mW, 12 mW for a bank partition and 48 mW for the tile, which is about 19 mA per bank
+partition at 0.63 V. The M5 straps over each SRAM join its M4 supply pins.
+
+8. Timing Budgets
+=================
+
+8.1 Critical Paths
+------------------
+
+The tightest cycles are the sub-bank arbitration into the SRAM address pins, the SRAM read into the syndrome
+register (about 240 ps with the 10% derate that the typical-only SRAM view needs), the read-modify-write
+correct, merge and encode into the SRAM write pins, the two-iteration allocator (about 35 gate levels, SLVT
+allowed, count flags registered so that few levels follow the pop), and the long wires of the partition
+crossings. A buffered wire costs about 0.7 ps per um at the slow corner, and the longest crossing (client 0 to
+sub-bank 7) is about 500 um, 350 ps. All SRAM figures rest on the typical-only view and are estimates.
+
+8.2 Partition Port Budgets
+--------------------------
+
+Every signal between levels runs for one cycle from a register in one level to a register in the next. The
+launching partition keeps 250 ps from its clock to the output pin, the top's wiring takes 350 ps, and the
+capturing partition has the remaining 400 ps, from which the 30 ps uncertainty is still taken. A long input
+therefore arrives at 600 ps, and a registered output leaves 750 ps for the outside. The 350 ps of wiring cover
+500 um at 0.7 ps per um. With the bank pin rows (request and update buses in the middle of each bank's south
+edge, each sub-bank's responses, credits and notices under its own half) and each client's pins within its
+eighth, the longest route (client 0 to sub-bank 7) is about 430 um along the band and 72 um across it, which is
+just inside that length. The budgets of each pin group follow in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 12 12 18
+
+   * - Path
+     - Launch
+     - Capture
+     - Input delay (ps)
+     - Output delay (ps)
+     - Route
+   * - ``iss_*`` to ``req_*``
+     - client E2
+     - bank E3
+     - 600
+     - 750
+     - up to 500 um
+   * - ``req_credit`` to ``iss_credit``
+     - bank E4
+     - client E5
+     - 600
+     - 750
+     - up to 500 um
+   * - ``notice_*`` to allocator
+     - bank E4
+     - top E5
+     -
+     - 750
+     - to the band's middle
+   * - allocator to ``pop_*``
+     - top E6
+     - bank E7
+     - 300
+     -
+     - about 150 um
+   * - ``rsp_*`` to crossbar
+     - bank E7
+     - top E8
+     -
+     - 750
+     - up to 500 um
+   * - crossbar to ``xbar_*``
+     - top E8
+     - client E9
+     - 350
+     -
+     - about 40 um
+   * - update unit to ``upd_*``, ``scrub_interval``
+     - top
+     - bank
+     - 600
+     -
+     - up to 500 um
+   * - ``upd_credit``, ``err_*``, ``clear_done``
+     - bank
+     - top
+     -
+     - 750
+     - up to 500 um
+   * - ``scan_en``
+     - tile pin
+     - every flip-flop
+     - 300 bank, 400 client
+     -
+     - buffer tree in each level
+   * - ``seed_fold`` to client
+     - top
+     - client
+     - 600
+     -
+     - up to 500 um
+   * - ``table_ready``, ``rst_n`` to ``lk_req_ready``
+     - top
+     - tile port
+     - 250
+     - 450
+     - combinational, up to 245 um in the client
+   * - ``lk_req_*``, ``lk_rsp_*``, ``lk_req_ready``
+     - tile port
+     - tile port
+     - 450
+     - 450
+     - client pins on the tile edge
+
+Logic between a long input and its first register must fit in the 400 ps capture share. The bank therefore
+registers the update beat and the scrub interval at its edge, before the encoder and the scrubber's interval
+compare. This adds one cycle to the update path and none to the lookup pipeline.
+
+The pop is the one short input. It comes from the allocator in the middle of the top band, at most about 150 um
+away, and leaves the bank 700 ps for the slot match and the 8:1 read of the output buffer. The scan enable also
+arrives early, because each level needs most of the cycle for its buffer tree. ``table_ready`` and the partition
+reset are the only combinational paths through the client partition. Their registers are placed next to the
+middle of the client's north edge, and from there they reach the farthest ``lk_req_ready`` pin in
+1,000 - 250 - 450 - 30 = 270 ps, for a route of up to 245 um and one AND gate. The client's lookup pins face the
+tile's pins, so they take the tile's 400 ps budgets plus 50 ps for the tile's port buffers and clock offset. The
+values are those of each level's functional constraints and are checked by the first placed timing of each
+level.
+
+9. Clocks and Resets
+====================
+
+9.1 Clocks
+----------
+
+The clocks and modes are given below.
+
+============ ============= ========== ====================================================================
+Clock        Mode          Period     Notes
+============ ============= ========== ====================================================================
+``clk``      ``func``      1.0 ns     SS 0.63 V 100 C, 5% OCV, setup uncertainty 30 ps, hold 8 ps
+``reg_clk``  ``func``      5.0 ns     asynchronous to ``clk``
+both         ``shift``     10 ns      ``scan_en`` = 1
+============ ============= ========== ====================================================================
+
+Hold is also checked at the FF corner. The register port's signals cross between the clocks only through the
+four-phase level handshake. The request level goes through an ``lmt_sync`` into ``clk`` and the acknowledge level
+through another into ``reg_clk``. The held write, address and data registers on ``reg_clk`` are captured on
+``clk`` only after the synchronized request is seen, and the read data on ``clk`` is captured on ``reg_clk`` only
+after the synchronized acknowledge, so both buses are stable for at least two cycles of the capturing clock. Every
+path between the two clocks is therefore bounded at 1,000 ps (one core cycle) and not checked for hold, and the
+asynchronous reset inputs are bounded at 1,000 ps to their synchronizers. Both exceptions carry their reasons in
+the top's constraints.
+
+9.2 Clock Gating and Scan
+-------------------------
+
+Wide registers written under an enable (queue slots, output-buffer slots, read-data registers, window entries,
+crossbar registers) are clocked through ``lmt_clock_gate``, a wrapper of the ASAP7 ICG cell with its test enable
+on ``scan_en``. Every gate's enable includes its domain's reset, so a gated flip-flop sees its synchronous reset
+edge.
+
+There are 24 scan chains: 4 in each bank partition, 4 in the client partition, 3 on ``clk`` in the top and 1 on
+``reg_clk``. No chain mixes clocks, and no chain ends on the first stage of a synchronizer. The reset synchronizer
+cells are kept out of the chains. Chains are stitched after synthesis, and the chain lengths are to be measured.
+
+9.3 Resets
+----------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous inputs. Functional flip-flops use synchronous reset, because no
+ASAP7 scan flip-flop has an asynchronous reset. Each reset therefore goes through a ``lmt_reset_sync`` of two
+DFFASRHQNx1 cells, kept out of the scan chains, which asserts asynchronously and releases after two edges of its
+clock. ``u_core_reset`` synchronizes ``rst_n`` to ``clk``. ``u_reg_reset`` synchronizes the AND of ``reg_rst_n``
+and ``rst_n`` to ``reg_clk``, so the register port is held in reset by either reset. Each partition and each top
+unit registers its incoming reset once and resets its logic from that register. The synchronizer output gates the
+handshake outputs (``lk_req_ready``, ``upd_tready``, ``csr_ack``, and the start of a register transfer on either
+side) directly, so no transfer is accepted at the edge at which a reset takes effect. The core half of the
+register crossing is reset by the core reset and by the register port's reset, brought into ``clk`` through an
+``lmt_sync``, so it stays in reset until the register-clock half has left it.
+
+The minimum lengths follow from what each reset must reach. The derivation is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Reset
+     - Chain that it must clear
+     - Minimum
+   * - ``rst_n``
+     - ``u_core_reset``, distribution register and every core flip-flop (2 ``clk`` edges). ``u_reg_reset``,
+       distribution register and the register-clock half (2 ``reg_clk`` edges, 10 ns)
+     - two ``reg_clk`` edges, 10 ``clk`` cycles. The specification's value is 16 ``clk`` cycles
+   * - ``reg_rst_n``
+     - ``u_reg_reset`` and the register-clock half (2 ``reg_clk`` edges). The synchronizer into ``clk`` and the
+       core half (3 ``clk`` edges). A handshake in flight returns to idle within one round trip of about 6
+       ``reg_clk`` cycles
+     - 6 ``reg_clk`` cycles. The specification's value is 8 ``reg_clk`` cycles
+
+Because both synchronizers hold their outputs low for two edges after the release, a shorter pulse would still
+reset every flip-flop. The specification's lengths keep margin over the derivation and are to be confirmed with
+the bench runs resets_core, resets_reg and resets_both, which apply each reset at exactly that length.
+
+After the core reset, each sub-bank clears its 512 rows in 256 cycles (both SRAMs in parallel), and the ports
+stay closed until the clear is done, about 260 cycles after the release of ``rst_n``. The scrubber's interval
+timer starts at the end of the clear, and its first read is due at once.
+
+10. Cell Estimates and Queue Depth
+==================================
+
+``QUEUE_DEPTH`` may be 4, 5 or 6. It is set after trial synthesis to bring the tile nearest 111,000 cells, and
+the planned value is 4. The synthesis figures are recorded below.
+
+============== ============ ================ ================ ================
+Level          Estimate     Depth 4          Depth 5          Depth 6
+============== ============ ================ ================ ================
+``lmt_bank``   20,000       to be measured   to be measured   to be measured
+``lmt_client`` 18,000       to be measured   to be measured   to be measured
+top, own       13,000       to be measured   to be measured   to be measured
+whole tile     111,000      to be measured   to be measured   to be measured
+============== ============ ================ ================ ================
+
+11. Verification
+================
+
+11.1 Reference Model and Testbench
+----------------------------------
+
+The reference model (``tb/lmt_ref_model.sv``) is untimed SystemVerilog, used by the testbench's scoreboard. It
+holds the table, the registers, the hash and the code, and it accepts every outcome that the interface document
+leaves free (old or new entry within the visibility bound, any response order). The self-checking top-level
+testbench (``tb/lmt_tile_tb.sv``) is written from the specification by someone other than the RTL's author. It
+has at most twelve runs, together under 40 seconds. The reset runs hold each reset for exactly the
+specification's minimum length.
+
+The runs are listed below by their ``+test`` argument. A run ends with ``BENCH PASS`` only when every response
+and register value matched the reference model and no check failed, and a watchdog ends a run that hangs. Their
+results are recorded in the run records, and none is claimed here.
+
+================ ===================================================================================
+Run              Checks
+================ ===================================================================================
+workload         unloaded latency (``lookup_latency_cycles``, at most 13), then uniform random lookups on
+                 all clients with one update in 16 cycles and the scrubber at its reset interval
+                 (``lookups_per_cycle``, at least 6)
+permutation      every client to its own sub-bank with the scrubber stopped, one accept per client per
+                 cycle and 8 responses per cycle (``permutation_lookups_per_cycle``), then every client on
+                 one sub-bank, one lookup per cycle (``hotspot_lookups_per_cycle``)
+updates          full and partial masks, all-zero mask dropped with INJECT still armed, back-to-back
+                 read-modify-writes to one row under lookups, the 32-cycle visibility bound under load, and
+                 the update beat rate (``update_beats_per_cycle``)
+registers        reset values, read-only and unmapped addresses, field widths, back-to-back transfers,
+                 seeds steering the hash, reserved opcodes, error counters and their clear
+ecc              injected single errors in data, check and parity bits, double errors, poison under a
+                 partial update, clean write of a corrected word, counter clear, scrub of planted errors
+scrub_hazard     scrub write-back against same-row full and partial updates swept across the scrub read,
+                 and interval 1 under random traffic (``scrub_interval1_lookups_per_cycle``)
+resets_core      core reset from a random state, mid-traffic with a register read pending, and in each
+                 cycle of a register write and read
+resets_reg       register reset mid-traffic and in each cycle of a register write
+resets_both      both resets with random offsets, a write cut by them, and an access right after them
+================ ===================================================================================
+
+The four-state check (``tb/lmt_xcheck_tb.sv``) simulates the tile in Icarus without initial values, applies
+both resets, then sends one lookup, one update and one register read, and fails when ``lk_req_ready``,
+``lk_rsp_valid``, ``upd_tready`` or ``csr_ack`` is unknown after reset. Its option ``+xcheck_selftest`` forces one
+output unknown to show that the check fails. ``make -f tb/tb.mk bench`` runs every bench run and ``make -f tb/tb.mk
+xcheck`` the four-state check.
+
+11.2 Sub-bank Ordering Models
+-----------------------------
+
+The ordering inside a sub-bank (read-modify-write, scrub write-back and updates) is model-checked in Murphi with
+Rumur, and the rules below were fixed by the models before the bank RTL was written. ``make -C model model``
+runs both models outside CI, with the verifiers compiled at ``-O2 -mcx16``. Each model has seeded faults (a
+constant ``SEEDED_FAULT``) that must make it fail. The models are described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Model
+     - Contents
+     - Checks
+   * - ``model/lmt_messages.m``
+     - Untimed messages in one sub-bank with 2 rows, 2 clients of 2 lookups each, 3 updates of any kind, 2
+       scrub reads and 2 bit errors: lookup request and response, RMW read data and write slot, scrub
+       request, data, write-back and release, with arbitrary delays. A message that a state does not expect is
+       an error.
+     - One writer per row, RMW merged over its predecessor, writes in acceptance order, no stale scrub
+       write-back, a lookup returns a version between the stored one at its request and the last accepted,
+       no stuck state before every accepted update is written.
+   * - ``model/lmt_subbank.m``
+     - The sub-bank cycle by cycle with 2 rows and 2 clients: SRAM word per row, the in-flight table as a shift
+       register, the 2-entry update queue, the client queues with the round-robin pointer, the scrub timer
+       and the output buffer count, with exactly the arbiter priority of section 4.3 and no other stall.
+     - No lost update, write order, one in-flight entry per row, no full write to a row in flight, a damaged
+       word always reads as uncorrectable, no write into a full output buffer, and an update written within
+       a bound after it enters the update queue.
+
+The product of the lookup queues and the update-wait observer does not finish within five minutes, so the cycle
+model runs in two configurations. The lookups configuration has client queues of depth 1, an output buffer of 2
+slots with pops and a scrub interval of 4 cycles. The timed configuration lets any lookup be eligible or not in
+each cycle, which covers all lookup traffic, and adds the update-wait observer at a scrub interval of 8 cycles.
+The results of the model runs are given below. The run times are to be recorded from one ``make -C model model``
+run.
+
+========================= ============== ========================== ============
+Run                       Write offset   Result                     States
+========================= ============== ========================== ============
+messages                  none           pass                       10,689,143
+subbank lookups           2              pass                       504,992
+subbank lookups           3              pass                       1,605,280
+subbank timed, bound 10   2              pass                       345,222
+subbank timed, bound 9    2              fails, as expected
+subbank timed, bound 15   3              pass                       1,552,800
+subbank timed, bound 14   3              fails, as expected
+========================= ============== ========================== ============
+
+The bound is the number of edges from the write into the update queue to the SRAM write, so it is exact: 10
+edges at offset 2 and 15 at offset 3, for any lookup traffic, any mix of updates and any scrub interval of 8
+cycles or more. The RTL uses offset 3.
+
+The models fixed the following rules:
+
+#. Read-modify-write and scrub use one write-slot offset (2 or 3, both checked). Different offsets let two
+   reserved slots collide (an RMW at g with offset 3 and a scrub at g + 1 with offset 2 both reserve g + 3).
+#. The reserved slot is always consumed, even when the scrub write-back is not needed or is cancelled.
+#. The in-flight table holds one entry per offset cycle, and a row leaves it at its write slot. A row-writing
+   access to the same row is granted at the write slot plus one at the earliest and reads the written word.
+#. Updates and scrub reads check every valid in-flight entry. Lookups are never checked. An ineligible requester
+   is passed over in priority order, so an overdue scrub of a row in flight does not block the update head.
+#. Two read-modify-writes to one row are granted in update-queue order, the second reading the first's merged
+   word. The update queue issues its head only, and a blocked head also holds an entry behind it.
+#. A full update is a single write at its grant and never enters the in-flight table.
+#. A scrub read of a row with an update waiting is allowed. The write-back is cancelled at its write slot when
+   either update-queue entry holds that row.
+#. At most one scrub read is pending. A pending read at the next interval start becomes overdue, and the row
+   pointer advances at the scrub read's grant.
+#. An uncorrectable read under a read-modify-write writes the merged word poisoned, and the scrubber never writes
+   an uncorrectable word back.
+#. A lookup is eligible only while 8 minus the buffered responses minus the lookups granted at the two previous
+   edges is above zero.
+
+The counterexamples found with seeded faults are covered by bench runs, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Fault
+     - Failing trace
+     - Test
+   * - Scrub read not entered into the in-flight table
+     - Scrub read of row R with a single-bit error at g, full update of R granted at g + 1, old corrected word
+       written back at the slot, update lost
+     - bench run scrub_hazard
+   * - Write-back delayed instead of cancelled
+     - Update to R waits at the slot, write-back held, update written at g + 3, held write-back writes the old
+       word at g + 4
+     - bench run scrub_hazard, full and partial updates
+   * - Update wait one edge short of the bound
+     - Three partial updates to one row back to back, the scrub read of the same row turns overdue and takes
+       the third one's grant
+     - bench run updates, visibility bound under load
+
+The models also show that a sustained update stream to one sub-bank can hold off that sub-bank's lookups, because
+the update head has priority over the client queues. The interface document states this limit on lookup latency.
+
+The models leave out the top's update skid buffer, output register and credit counters, the client's credit
+loop, the allocator and the response order. They run at reduced sizes (2 rows, 2 clients, client queue depth 1,
+2 output slots, scrub intervals of 4 or 8 cycles, versions modulo 4) and do not assert round-robin fairness. The
+code itself, the INJECT register, the error counters, the table clear after reset, a reset in mid-traffic and the
+final revision's count drain are not modelled.
+
+12. Sign-off
+============
+
+Each level is judged by the installed ``signoff`` command with its configuration in ``signoff/``: the testbench on
+RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in every mode at the
+slow and fast corners with extracted parasitics and 5% OCV, port budgets, electrical rules, placement, routing,
+antennas, the power grid and static IR drop, DRC and LVS. The project's own scripts cover a scan shift
+simulation through every chain, a four-state simulation in which no control output is unknown after reset, flat
+timing across the hierarchy, and the floorplan and scan targets. CI runs the lock, design and bench checks and the
+flow through global placement on every change. The bank and client partitions are run whole before the top.
+Every miss stands in ``signoff/pending`` with its figure until a full run passes at every level. No sign-off run
+has been made yet.

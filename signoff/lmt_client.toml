@@ -1,0 +1,91 @@
+# ============================================================================
+# lmt_client.toml : sign-off configuration of the client-port partition
+# ============================================================================
+
+include = "signoff/lmt_client.limits.toml"
+design  = "designs/lmt_client.json"
+
+[files]
+synth = "build/lmt_client/synth.v"
+odb   = "build/lmt_client/final.odb"
+gds   = "build/lmt_client/final.gds"
+
+# The bench runs through the tile, whose banks hold the SRAMs.
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lmt_client.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lmt_client.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, as the partition's SDC derives them
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name      = "lk_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "iss_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name      = "seed_fold*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+
+[[timing.port]]
+name      = "xbar_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.35]
+
+[[timing.port]]
+name      = "table_ready"
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after synthesis and chained by location after placement"
