@@ -13,8 +13,54 @@ gds   = "build/lmt_tile/final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+[[mode]]
+name = "func"
+sdc  = ["constraints/lmt_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lmt_tile.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the ports that the specification leaves to the tile
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after synthesis and chained by location after placement"
+
+# Hardened partitions. Their abstracts and timing views come from the
+# partitions' own runs.
+[[macro]]
+name = "lmt_bank"
+
+[[macro]]
+name = "lmt_client"

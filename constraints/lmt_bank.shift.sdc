@@ -1,0 +1,52 @@
+# ============================================================================
+# lmt_bank.shift.sdc : bank partition, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift holds the scan enable high: every scan flop takes its scan input and
+# every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The SRAM has a typical view only, so it carries twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ----------------------------------------------------------------------------
+# Boundary
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ----------------------------------------------------------------------------
+# Port budgets, clk
+# ----------------------------------------------------------------------------
+
+# Scan data and the functional ports share the tester's 40% budget on the
+# slow shift clock.
+set_input_delay  {*}$outside -max 4000 [all_inputs -no_clocks]
+set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
+
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0    [all_outputs]

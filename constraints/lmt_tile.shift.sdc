@@ -1,0 +1,90 @@
+# ============================================================================
+# lmt_tile.shift.sdc : tile top level, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk     -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift holds the scan enable high: every scan flip-flop takes its scan input
+# and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The SRAM has a typical view only, so it carries twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ----------------------------------------------------------------------------
+# Boundary
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock     [at_mean_arrival clk]
+set register_clock [at_mean_arrival reg_clk]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Scan data and the functional ports share the tester's 40% budget on the
+# slow shift clocks. The register port stays on reg_clk.
+set core_inputs [get_ports {lk_req_valid* lk_req_key* lk_req_tag* lk_req_op* lk_req_count*
+                            upd_tvalid upd_tdata* scan_in*}]
+set_input_delay  {*}$core_clock -max 4000 $core_inputs
+set_input_delay  {*}$core_clock -min 0    $core_inputs
+
+set core_outputs [get_ports {lk_req_ready* lk_rsp_valid* lk_rsp_tag* lk_rsp_data* upd_tready scan_out*}]
+set_output_delay {*}$core_clock -max 4000 $core_outputs
+set_output_delay {*}$core_clock -min 0    $core_outputs
+
+set register_inputs [get_ports {csr_req csr_we csr_addr* csr_wdata*}]
+set_input_delay  {*}$register_clock -max 4000 $register_inputs
+set_input_delay  {*}$register_clock -min 0    $register_inputs
+
+set register_outputs [get_ports {csr_ack csr_rdata*}]
+set_output_delay {*}$register_clock -max 4000 $register_outputs
+set_output_delay {*}$register_clock -min 0    $register_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous reset inputs
+# ----------------------------------------------------------------------------
+
+# rst_n and reg_rst_n assert the reset synchronizers asynchronously. The bound
+# keeps the assertion within one shift cycle of the pin, and hold has no
+# meaning for a signal that no clock launches.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and reg_clk
+# ----------------------------------------------------------------------------
+
+# The register port crosses by a four-phase handshake through two-flop
+# synchronizers, with address, data and read data held stable from before the
+# request level is raised until after the acknowledge is seen. A bound of one
+# core cycle keeps every crossing wire well inside the two cycles that the
+# handshake gives it, and hold is not checked between unrelated clocks. The
+# shift clocks keep the functional bound.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,5 @@
+# ============================================================================
+# eco.tcl : bank partition engineering change orders
+# ============================================================================
+
+# No change order stands against this level.

@@ -1,0 +1,5 @@
+# ============================================================================
+# eco.tcl : client-port partition engineering change orders
+# ============================================================================
+
+# No change order stands against this level.

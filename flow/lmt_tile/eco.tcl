@@ -1,0 +1,5 @@
+# ============================================================================
+# eco.tcl : tile top level engineering change orders
+# ============================================================================
+
+# No change order stands against this level.

@@ -1,0 +1,136 @@
+# ============================================================================
+# floorplan.tcl : tile outline, partitions, keep-out, pins and grid
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# The four banks form the north row, west to east, with 6 um channels. The
+# client strip lies along the south edge, and the band between them holds the
+# top's own logic.
+set block    [ord::get_db_block]
+set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name   [$inst getName]
+  if {$master eq "lmt_bank" && [regexp {u_bank(\d)} $name -> bank]} {
+    set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+    set x      [expr {$bank_x0 + $bank * $bank_pitch}]
+    set y      [expr {$core_top - $height}]
+    place_macro -macro_name $name -location [list $x $y] -orientation R0
+    $inst setPlacementStatus FIRM
+  } elseif {$master eq "lmt_client"} {
+    set client $inst
+    place_macro -macro_name $name -location $client_origin -orientation R0
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Monitor keep-out
+# ----------------------------------------------------------------------------
+
+# The process and temperature monitor needs its 20 x 20 um square free of
+# cells and of signal wires on M1 to M5.
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set keepout_box [list [ord::microns_to_dbu $keepout_x0] [ord::microns_to_dbu $keepout_y0] \
+                      [ord::microns_to_dbu $keepout_x1] [ord::microns_to_dbu $keepout_y1]]
+odb::dbBlockage_create $block {*}$keepout_box
+foreach layer $keepout_layers {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_box
+}
+
+# Rows through the square are split at its sides, so that neither taps nor
+# rails enter it.
+lassign $keepout_box box_x0 box_y0 box_x1 box_y1
+foreach row [$block getRows] {
+  set bounds [$row getBBox]
+  if {[$bounds yMax] <= $box_y0 || [$bounds yMin] >= $box_y1} continue
+  set site    [$row getSite]
+  set width   [$site getWidth]
+  set name    [$row getName]
+  lassign [$row getOrigin] row_x row_y
+  set orient  [$row getOrient]
+  set west    [expr {($box_x0 - $row_x) / $width}]
+  set east_x  [expr {$row_x + (($box_x1 - $row_x + $width - 1) / $width) * $width}]
+  set east    [expr {([$bounds xMax] - $east_x) / $width}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west $width
+  odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east $width
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $block_halo -halo_width_y $block_halo
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# The band has the partitions' M1, M2, M5 and M6 grid. M7 straps run north to
+# south over everything and take up the partitions' M6 grid pins, and the M8
+# and M9 straps carry the supply. The cut pitches keep the stacked vias to the
+# spacing of the kit's rules.
+set m5_strap       {0.3 5.4 0.312}
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe  -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe  -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+add_pdn_stripe  -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 4.0
+add_pdn_stripe  -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {lmt_bank lmt_client} \
+  -halo [list $block_halo $block_halo $block_halo $block_halo]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Each lookup pin stands on the south edge right under the client pin that it
+# feeds. The update, register, clock, reset and scan pins are on the west
+# edge: update and register ports along the band, where the update unit and
+# the register block sit, and clocks, resets and scan above them.
+foreach port [ports_matching lk_*] {
+  set iterm [$client findITerm $port]
+  set box   [$iterm getBBox]
+  set x     [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $pin_layer_vertical] getWidth]]
+  place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x 0] \
+    -pin_size [list $width 0.4] -force_to_die_boundary
+}
+
+set band_bottom [expr {[lindex $client_origin 1] + 12.0}]
+set band_top    [expr {$core_top - 112.0 - 1.0}]
+place_pin_row [ports_matching {upd_* csr_*}] left $band_bottom $band_top $pin_layer_horizontal
+place_pin_row [ports_matching {clk rst_n reg_clk reg_rst_n scan_*}] left \
+  [expr {$band_top + 2.0}] [expr {$die_height - 2.0}] $pin_layer_horizontal

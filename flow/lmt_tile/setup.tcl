@@ -1,0 +1,63 @@
+# ============================================================================
+# setup.tcl : tile top-level settings by flow stage
+# ============================================================================
+
+set design                lmt_tile
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set hardened_blocks       {lmt_bank lmt_client}
+set abc_delay_target_ps   800
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set sdc_func              constraints/lmt_tile.func.sdc
+set sdc_shift             constraints/lmt_tile.shift.sdc
+set asynchronous_inputs   {rst_n reg_rst_n}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set die_width             490.0
+set die_height            197.0
+set core_margin           0.54
+set block_halo            1.08
+set bank_pitch            122.0
+set bank_x0               4.0
+set client_origin         {7.5 1.0}
+set keepout               {140.0 30.0 160.0 50.0}
+set keepout_layers        {M1 M2 M3 M4 M5}
+set min_routing_layer     M2
+set max_routing_layer     M7
+set pin_layer_horizontal  M4
+set pin_layer_vertical    M5
+
+# ----------------------------------------------------------------------------
+# Floorplan targets
+# ----------------------------------------------------------------------------
+
+set pin_sides             {lk_* bottom * left}
+set slice_ports           {lk_*}
+set slice_origin          [lindex $client_origin 0]
+set slice_width           [expr {475.0 / 8}]
+set macro_orients         {{u_bank} R0 {u_client} R0}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# one {clock scan_in bit} pair a chain; bits 0 to 19 belong to the partitions
+set scan_chains           {{clk 20} {clk 21} {clk 22} {reg_clk 23}}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set max_fanout              24
+set place_density         0.55
+set setup_margin_ps       0

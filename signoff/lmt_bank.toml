@@ -1,0 +1,105 @@
+# ============================================================================
+# lmt_bank.toml : sign-off configuration of the bank partition
+# ============================================================================
+
+include = "signoff/lmt_bank.limits.toml"
+design  = "designs/lmt_bank.json"
+
+[files]
+synth = "build/lmt_bank/synth.v"
+odb   = "build/lmt_bank/final.odb"
+gds   = "build/lmt_bank/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lmt_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lmt_bank.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, as the partition's SDC derives them
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name      = "req_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name      = "upd_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name      = "scrub_interval*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+
+[[timing.port]]
+name      = "pop_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.3]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name      = "notice_*"
+modes     = ["func"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name      = "rsp_*"
+modes     = ["func"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name      = "err_*"
+modes     = ["func"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name      = "clear_done"
+modes     = ["func"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after synthesis and chained by location after placement"
