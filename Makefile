@@ -133,8 +133,38 @@ check-fails: build/lmt_bank/3_place.odb
 	if [ $$status -eq 0 ]; then echo "check_floorplan passed a bad floorplan"; exit 1; fi; \
 	echo "check_floorplan rejected the bad floorplan as expected"
 
-# Flow through global placement of the bank, with its stage checks.
-ci: lmt_bank-place lmt_bank-check check-fails
+# ----------------------------------------------------------------------------
+# Verification outside the flow
+# ----------------------------------------------------------------------------
+
+include tb/tb.mk
+
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Bench and mutants through signoff on every level, the flow through global
+# placement of the bank with its stage checks, the floorplan check and its
+# rejected case, and the early sign-off of every level. The mutant draw of
+# the tile covers the modules of every level.
+SIGNOFF_CORES  := 4
+
+.PHONY: ci ci-bench ci-early
+ci-bench:
+	signoff run signoff/lmt_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/lmt_tile
+	signoff run signoff/lmt_bank.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/lmt_bank
+	signoff run signoff/lmt_client.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/lmt_client
+
+ci-early: build/lmt_bank/3_place.odb build/lmt_client/1_synth.v build/lmt_tile/1_synth.v
+	signoff run signoff/lmt_bank.toml --early build/lmt_bank/3_place.odb -j $(SIGNOFF_CORES) --out build/ci/lmt_bank.early
+	signoff run signoff/lmt_client.toml --early build/lmt_client/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/lmt_client.early
+	signoff run signoff/lmt_tile.toml --early build/lmt_tile/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/lmt_tile.early
+
+ci: ci-bench lmt_bank-place lmt_bank-check check-fails ci-early xcheck
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS)) build/kit

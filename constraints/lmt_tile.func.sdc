@@ -52,12 +52,13 @@ set_output_delay {*}$core_clock -min 0   [get_ports upd_tready]
 
 # Scan data enter and leave on the west edge and cross the tile to the
 # partitions, which take scan_in at 600 ps and give scan_out at 750 ps. The
-# scan enable arrives at once, because every partition wants it by 400 ps.
+# scan enable arrives 50 ps after the clock, because every partition wants
+# it by 400 ps and the tile crosses up to 500 um to reach them.
 set_input_delay  {*}$core_clock -max 250 [get_ports scan_in*]
 set_input_delay  {*}$core_clock -min 0   [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 200 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
-set_input_delay  {*}$core_clock -max 0   [get_ports scan_en]
+set_input_delay  {*}$core_clock -max 50  [get_ports scan_en]
 set_input_delay  {*}$core_clock -min 0   [get_ports scan_en]
 
 # ----------------------------------------------------------------------------

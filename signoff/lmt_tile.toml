@@ -38,7 +38,7 @@ input_ns  = [0.0, 0.25]
 [[timing.port]]
 name      = "scan_en"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
+input_ns  = [0.0, 0.05]
 
 [[timing.port]]
 name      = "scan_out*"
