@@ -87,7 +87,9 @@
   "spec": "doc/interface.rst",
   "model": "tb/lmt_ref_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "lmt_bank",
+    "lmt_client"
   ],
   "platform": "asap7",
   "flow": {
