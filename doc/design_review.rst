@@ -88,7 +88,9 @@ exist yet.
      - serious
      - Top band at least 72 um tall, derived at the keep-out column, confirmed by global routing before the
        outline is frozen.
-     - Planned: global route of ``lmt_tile``, congestion report at the first placement and at RTL freeze.
+     - Global route of ``lmt_tile`` at its first placement (run record tile_place): 334 of 1,129 M6 tracks used at
+       x = 150 um, but the run overflows in the client strip, so the band is not yet confirmed. Planned: the same
+       report at RTL freeze.
    * - R10
      - A client strip of 475 x 9 um holds 2,880 um² of cells, 67% before the usual 8 to 24% growth, against 58%.
      - serious
@@ -106,7 +108,8 @@ exist yet.
      - The allocator loop is about 35 gate levels in one cycle, over 1 ns in LVT at the slow corner.
      - minor
      - Count flags registered so that few levels follow the pop. SLVT allowed in this block.
-     - Planned: placed timing report of ``lmt_tile``.
+     - Placed timing report of ``lmt_tile`` (run record tile_place): the allocator is not among the worst paths,
+       which are partition-pin paths on trial abstracts. Planned: the same report with the tile's clock tree.
    * - R13
      - In the final revision a reserved opcode with the count flag set would count a hit on entry ``key[11:0]``.
      - minor
@@ -117,5 +120,5 @@ exist yet.
        unknown.
      - minor
      - Every clock gate's enable includes its domain's reset.
-     - Four-state check in Icarus (``tb/lmt_xcheck_tb.sv``, ``make -f tb/tb.mk xcheck``): no control output
+     - Four-state check in Icarus (``tb/lmt_xcheck_tb.sv``, ``make xcheck``, run in CI): no control output
        unknown after reset.

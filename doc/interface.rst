@@ -531,7 +531,7 @@ request is then accepted and acknowledged exactly once.
 -------------------
 
 Each reset must be held low for at least the length below, so that every synchronizer, distribution register and
-the handshake that it clears has seen it. The lengths are to be confirmed from the reset derivation of the top.
+the handshake that it clears has seen it.
 
 =============== ===================== =====================================================================
 Reset           Minimum low time      Reason

@@ -514,8 +514,8 @@ The minimum lengths follow from what each reset must reach. The derivation is gi
      - 6 ``reg_clk`` cycles. The specification's value is 8 ``reg_clk`` cycles
 
 Because both synchronizers hold their outputs low for two edges after the release, a shorter pulse would still
-reset every flip-flop. The specification's lengths keep margin over the derivation and are to be confirmed with
-the bench runs resets_core, resets_reg and resets_both, which apply each reset at exactly that length.
+reset every flip-flop. The specification's lengths keep margin over the derivation. The bench runs resets_core,
+resets_reg and resets_both apply each reset at exactly that length, and pass.
 
 After the core reset, each sub-bank clears its 512 rows in 256 cycles (both SRAMs in parallel), and the ports
 stay closed until the clear is done, about 260 cycles after the release of ``rst_n``. The scrubber's interval
@@ -524,17 +524,21 @@ timer starts at the end of the clear, and its first read is due at once.
 10. Cell Estimates and Queue Depth
 ==================================
 
-``QUEUE_DEPTH`` may be 4, 5 or 6. It is set after trial synthesis to bring the tile nearest 111,000 cells, and
-the planned value is 4. The synthesis figures are recorded below.
+``QUEUE_DEPTH`` may be 4, 5 or 6. It is set after trial synthesis to bring the tile nearest 111,000 placed
+cells. The measured counts are recorded in the run record of the first synthesis and summarized below.
 
 ============== ============ ================ ================ ================
 Level          Estimate     Depth 4          Depth 5          Depth 6
 ============== ============ ================ ================ ================
-``lmt_bank``   20,000       to be measured   to be measured   to be measured
-``lmt_client`` 18,000       to be measured   to be measured   to be measured
-top, own       13,000       to be measured   to be measured   to be measured
-whole tile     111,000      to be measured   to be measured   to be measured
+``lmt_bank``   20,000       18,452           19,108           19,749
+``lmt_client`` 18,000       14,432           14,432           14,432
+top, own       13,000       16,871           16,871           16,871
+whole tile     111,000      105,111          107,735          110,299
+placed tile    111,000      112,914          about 115,500    about 118,100
 ============== ============ ================ ================ ================
+
+The client's credit counters are 3 bits wide at every depth, so only the bank changes. Every depth lands above
+111,000 placed cells, so ``QUEUE_DEPTH`` is 4.
 
 11. Verification
 ================

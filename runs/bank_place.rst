@@ -1,6 +1,6 @@
-===================================
+====================================
 Run Record: Bank Partition Placement
-===================================
+====================================
 
 1. Run
 ======
@@ -34,12 +34,12 @@ one more stage. The specification sets no update rate beyond one beat in 16 cycl
 
 The figures before and after the fix are given below.
 
-============== ============ ============ ========== =========== ============== =======
-Commit         WNS ps       TNS ps       Hold ps    Cells       Utilization    SLVT
-============== ============ ============ ========== =========== ============== =======
-f0876ec        -40.9        -1,800       +14.6      about 19,200 47 to 49%     9%
-e76a733        -19.2        -94.3        +14.9      18,901      48.8%          3.0%
-============== ============ ============ ========== =========== ============== =======
+============== ============ ============ ========== ============= ============== =======
+Commit         WNS ps       TNS ps       Hold ps    Cells         Utilization    SLVT
+============== ============ ============ ========== ============= ============== =======
+f0876ec        -40.9        -1,800       +14.6      about 19,200  47 to 49%      9%
+e76a733        -19.2        -94.3        +14.9      18,901        48.8%          3.0%
+============== ============ ============ ========== ============= ============== =======
 
 The remaining misses are the ``err_row`` and ``clear_done`` output registers, whose inverted output also feeds
 internal logic and so sits away from the pin::

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run Record: Client Partition Placement
-=====================================
+======================================
 
 1. Run
 ======

@@ -16,17 +16,17 @@ Level    Stage       Commit       WNS ps   TNS ps    Hold ps  Overflow   DRC   A
 bank     synthesis   f0876ec                                                   2,821      synthesis_first
 client   synthesis   f0876ec                                                   2,194      synthesis_first
 tile     synthesis   f0876ec                                                   2,260      synthesis_first
-bank     placement   f0876ec      -40.9    -1,800    +14.6                     3,523      bank_place
+bank     placement   f0876ec      -40.9    -1,800    +14.6                                bank_place
 bank     placement   e76a733      -19.2    -94.3     +14.9                     3,523      bank_place
-bank     placement   CI clone     -19.2    -94.3     +14.9                     3,523      bank_place
+bank     placement   126b03c      -19.2    -94.3     +14.9                     3,523      bank_place
 client   placement   d4ac161      +1.7     0         +16.1                     2,668      client_place
 tile     placement   d4ac161      -411.5   -7,841.9  -229.2                    3,114      tile_place
 tile     global rte  d4ac161                                  104,524                     tile_place
 ======== =========== ============ ======== ========= ======== ========== ===== ========== =====================
 
-The row "CI clone" is the bank's placement in ``make ci`` on a clean clone of the commit after d4ac161 that lists
-the partitions as macros (same RTL, flow and constraints for the bank), which gave the same figures and cell
-count (18,901) again, so the run repeats exactly with 8 threads.
+The bank row of 126b03c is the placement that ``make ci`` ran on a clean clone of that commit, whose bank RTL,
+flow and constraints equal those of e76a733. It gave the same figures and cell count (18,901), so the run repeats
+exactly with 8 threads.
 
 The commit named is the one whose RTL, constraints and flow the run used. The placement runs of d4ac161 ran on the
 flow scripts of that commit before a renamed variable and reworded comments, which change no command.

@@ -1,6 +1,6 @@
-==================================================
+===============================================
 Run Record: First Synthesis and the Queue Depth
-==================================================
+===============================================
 
 1. Run
 ======

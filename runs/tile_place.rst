@@ -1,6 +1,6 @@
-=============================
+==========================
 Run Record: Tile Placement
-=============================
+==========================
 
 1. Run
 ======

@@ -23,6 +23,7 @@ module lmt_tile_tb;
   localparam int  PLANTED_ROWS       = 24;
   localparam int  HOTSPOT_CYCLES     = 80;
   localparam int  SWEEP_ROW          = 200;
+  localparam int  STREAM_ROW         = 400;
   localparam int  OVERDUE_ROWS       = 9;
   localparam int  BURSTS             = 8;
   localparam int  MAX_ERRORS         = 20;
@@ -1002,6 +1003,7 @@ module lmt_tile_tb;
 
     static task automatic test_updates();
       logic [11:0] indices [$];
+      logic [11:0] rows [$];
       logic [11:0] index;
       longint      dropped;
       longint      stalls;
@@ -1060,6 +1062,22 @@ module lmt_tile_tb;
           fail($sformatf("upd_tready never fell during 12 back-to-back updates to index %03h", index));
         wait_cycles(VISIBILITY + 8);
         lookup_index_direct(7, index);
+        drain();
+      end
+
+      // Two beats to one row, then beats to the other sub-bank of the same
+      // bank, which reach the bank while the second beat waits for its row.
+      for (int sub = 0; sub < SUBBANKS; sub++) begin
+        rows.delete();
+        for (int i = 0; i < 8; i++) begin
+          index = make_index(STREAM_ROW + i / 2, (i % 4 < 2) ? sub : sub ^ 1);
+          rows.push_back(index);
+          send_update(index, (i % 4 == 3) ? 15'h7FFF : random_partial_mask(), random_entry());
+        end
+        wait_updates();
+        wait_cycles(VISIBILITY);
+        foreach (rows[i])
+          lookup_index_direct(i % CLIENTS, rows[i]);
         drain();
       end
 
@@ -1593,7 +1611,9 @@ module lmt_tile_tb;
 
       // Full updates (sub-banks 0 and 5) and partial updates (3 and 6) to the
       // following rows, with beat acceptance swept from 8 cycles before to 3
-      // cycles after the clean lookup of the timed row, one interval on.
+      // cycles after the clean lookup of the timed row, one interval on. A
+      // partial update to the same row follows each beat, so that it waits
+      // in the queue behind a beat held by the scrub read.
       first_step = 1;
       while (scrub_seen[0] - 12 + 64 * first_step <= cycle + 4)
         first_step++;
@@ -1614,6 +1634,7 @@ module lmt_tile_tb;
         if (plan[n].target > cycle + 1) begin
           wait_cycle(plan[n].target - 1);
           upd_queue.push_back(plan[n].beat);
+          upd_queue.push_back(make_beat(plan[n].beat.data[146:135], random_partial_mask(), random_entry(), -1));
           swept++;
         end
       wait_updates();
