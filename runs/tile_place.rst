@@ -60,9 +60,36 @@ x = 200 um     612 of 2,007     530 of 1,505     364 of 1,129
 The response buses still reach the crossbar through the abstracts, so the band's full load at the keep-out is not
 yet routed. An uncapped run did not converge in 30 minutes (29 of 50 overflow passes) and was stopped.
 
-4. Next
+4. Second Placement
+===================
+
+The client strip was abutted at y = 0 at an x origin of 7.488 um (a whole number of M5 track pitches, so that
+all 1,688 tile ``lk_*`` pins lie on the client's own pin boxes), the rows beside the strip were removed, and
+``u_core_reset`` and the ``table_ready`` register were placed and fixed above the middle of the strip. The tile
+netlist and the partition abstracts were those of the first run, so the figures below compare floorplans only.
+
+======================================= ================ ================
+Figure                                  First run        Second run
+======================================= ================ ================
+WNS ps                                  -411.5           -413.7
+TNS ps                                  -7,841.9         -7,634
+Hold ps (before the clock tree)         -229.2           -229.7
+Cells                                   20,322           20,273
+Global route overflow                   104,524          102,531
+``u_core_reset`` to ``lk_req_ready``    -51 ps           +138 ps
+``u_bank3`` error pulse to the register -84 ps           +246 ps
+``u_bank3`` credit to ``u_client``      -49 ps           -45.6 ps
+======================================= ================ ================
+
+The gap under the strip was not the cause of the overflow. The place stage buffers every port, so each of the
+1,688 ``lk_*`` nets runs from the tile pin at y = 0 up across the client abstract to a buffer in the band and
+back down to the client pin (``lk_rsp_data[226]`` connects the tile pin to ``output14869`` only). Of the overflow,
+33,702 lies inside the client's footprint and 6,684 at y 11 to 16 um. The same detour costs
+``lk_req_valid[7]`` 170 ps. The own floorplan check (``make lmt_tile-check``) passes.
+
+5. Next
 =======
 
-The client strip is to be abutted at y = 0, so that the tile's ``lk_*`` pins sit on the client's own pins, and
-the core reset synchronizer placed above the middle of the strip. The error pulses are to be registered near the
-bank row. The tile does not yet meet the 50 ps allowed at placement, and this stays open.
+The ``lk_*`` nets are to be kept out of port buffering, so that each stays a direct connection from tile pin to
+client pin, and the global route is then rerun to find what overflow remains above the strip. The tile does not
+yet meet the 50 ps allowed at placement, and this stays open.

@@ -6,9 +6,10 @@
 # Outline
 # ----------------------------------------------------------------------------
 
+# The core reaches the south edge, because the client strip abuts it there.
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]]
+  -core_area [list 0 0 $die_width [expr {$die_height - $core_margin}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
@@ -16,8 +17,9 @@ source $kit_dir/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 
 # The four banks form the north row, west to east, with 6 um channels. The
-# client strip lies along the south edge, and the band between them holds the
-# top's own logic.
+# client strip abuts the south edge, on the M5 track grid so that its lookup
+# pins fall on the tile's own, and the band between them holds the top's own
+# logic.
 set block    [ord::get_db_block]
 set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 foreach inst [$block getInsts] {
@@ -33,6 +35,15 @@ foreach inst [$block getInsts] {
     set client $inst
     place_macro -macro_name $name -location $client_origin -orientation R0
     $inst setPlacementStatus FIRM
+  }
+}
+
+# Rows beside the client strip are removed, because their rails would lie on
+# the die edge, and their few sites are of no use.
+set client_top [[$client getBBox] yMax]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < $client_top} {
+    odb::dbRow_destroy $row
   }
 }
 
@@ -75,6 +86,54 @@ foreach row [$block getRows] {
 
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $block_halo -halo_width_y $block_halo
+
+# ----------------------------------------------------------------------------
+# Reset synchronizer
+# ----------------------------------------------------------------------------
+
+# The core reset synchronizer and the table_ready register drive every client
+# slice, so they are fixed in the band right above the middle of the client
+# strip. Each one takes the first free sites from the given point eastward.
+lassign $reset_site reset_x reset_y
+set reset_row ""
+foreach row [$block getRows] {
+  set bounds [$row getBBox]
+  set row_y  [ord::dbu_to_microns [$bounds yMin]]
+  if {$row_y < $reset_y || [$bounds xMin] > [ord::microns_to_dbu $reset_x] ||
+      [$bounds xMax] < [ord::microns_to_dbu $reset_x]} continue
+  if {$reset_row eq "" || [$bounds yMin] < [[$reset_row getBBox] yMin]} {
+    set reset_row $row
+  }
+}
+stop_on [expr {$reset_row eq ""}] "no row at the reset synchronizer site $reset_site"
+
+set site_width [[$reset_row getSite] getWidth]
+set row_x0     [[$reset_row getBBox] xMin]
+set row_y0     [[$reset_row getBBox] yMin]
+set next_x     [expr {$row_x0 + (([ord::microns_to_dbu $reset_x] - $row_x0) / $site_width) * $site_width}]
+foreach name {u_core_reset.u_stage1 u_core_reset.u_stage2 table_ready$_SDFF_PN0_} {
+  set inst [$block findInst $name]
+  stop_on [expr {$inst eq "NULL"}] "no instance $name"
+  set width [[$inst getMaster] getWidth]
+  set clear 0
+  while {!$clear} {
+    set clear 1
+    foreach other [$block getInsts] {
+      if {$other eq $inst || ![$other isPlaced]} continue
+      set box [$other getBBox]
+      if {[$box xMin] < $next_x + $width + $site_width && [$box xMax] + $site_width > $next_x &&
+          [$box yMin] <= $row_y0 && [$box yMax] > $row_y0} {
+        set next_x [expr {$row_x0 + (([$box xMax] - $row_x0 + 2 * $site_width - 1) / $site_width) * $site_width}]
+        set clear 0
+      }
+    }
+  }
+  $inst setOrient [$reset_row getOrient]
+  $inst setLocation $next_x $row_y0
+  $inst setPlacementStatus FIRM
+  puts [format "reset site: %s at %.3f %.3f" $name [ord::dbu_to_microns $next_x] [ord::dbu_to_microns $row_y0]]
+  set next_x [expr {$next_x + $width + 2 * $site_width}]
+}
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -29,7 +29,8 @@ set core_margin           0.54
 set block_halo            1.08
 set bank_pitch            122.0
 set bank_x0               4.0
-set client_origin         {7.5 1.0}
+set client_origin         {7.488 0.0}
+set reset_site            {245.0 13.0}
 set keepout               {140.0 30.0 160.0 50.0}
 set keepout_layers        {M1 M2 M3 M4 M5}
 set min_routing_layer     M2
