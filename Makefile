@@ -10,8 +10,10 @@ LEVELS         := lmt_bank lmt_client lmt_tile
 THREADS        := 8
 
 KIT_DIR        := $(FLOW_HOME)/platforms/asap7
-KIT_ZIPPED     := $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib.gz)
-KIT_PLAIN      := $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_*.lib)
+# The kit carries a second, later FF view of the RVT SIMPLE cells. The views of
+# 211120 are used at every corner, as for SS and TT.
+KIT_ZIPPED     := $(filter-out %_250407.lib.gz,$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_nldm_*.lib.gz))
+KIT_PLAIN      := $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_*.lib)
 KIT_LIBS       := $(patsubst $(KIT_DIR)/lib/NLDM/%.lib.gz,build/kit/%.lib,$(KIT_ZIPPED)) \
                   $(patsubst $(KIT_DIR)/lib/NLDM/%.lib,build/kit/%.lib,$(KIT_PLAIN))
 
@@ -52,7 +54,14 @@ build/kit/%.lib: $(KIT_DIR)/lib/NLDM/%.lib
 # Stages of one level
 # ----------------------------------------------------------------------------
 
-# $(1): level, $(2): abstracts of hardened blocks that the level instantiates
+# Routed database and parasitics that the target check reads, and the
+# revision whose utilization bar applies
+targets_database   = build/$(1)/final.odb
+targets_parasitics = build/$(1)/final.spef
+REVISION          ?= base
+
+# $(1): level, $(2): abstracts of the hardened blocks that the level
+# places on, $(3): those that its tree and routing use
 define level_rules
 
 build/$(1)/synth.inputs: $(RTL) flow/lib/synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl FORCE
@@ -77,6 +86,45 @@ build/$(1)/place.inputs: build/$(1)/2_floorplan.odb $(FLOW_LIB) flow/lib/place.t
 build/$(1)/3_place.odb: build/$(1)/place.inputs
 	LEVEL=$(1) $(OPENROAD) -log build/$(1)/3_place.log flow/lib/place.tcl
 
+build/$(1)/cts.inputs: build/$(1)/3_place.odb $(FLOW_LIB) flow/lib/cts.tcl flow/lib/checks.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).func.sdc $(3) FORCE
+	$$(hash_inputs)
+
+build/$(1)/4_cts.odb: build/$(1)/cts.inputs | $(KIT_LIBS)
+	LEVEL=$(1) $(OPENROAD) -log build/$(1)/4_cts.log flow/lib/cts.tcl
+
+build/$(1)/route.inputs: build/$(1)/4_cts.odb $(FLOW_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl \
+    flow/$(1)/clock.tcl constraints/$(1).func.sdc FORCE
+	$$(hash_inputs)
+
+build/$(1)/5_route.odb: build/$(1)/route.inputs
+	LEVEL=$(1) $(OPENROAD) -log build/$(1)/5_route.log flow/lib/route.tcl
+
+build/$(1)/final.inputs: build/$(1)/5_route.odb $(FLOW_LIB) flow/lib/final.tcl flow/lib/gds.py \
+    flow/$(1)/eco.tcl constraints/$(1).func.sdc $(3:.lef=.gds) FORCE
+	$$(hash_inputs)
+
+build/$(1)/final.odb: build/$(1)/final.inputs
+	LEVEL=$(1) $(OPENROAD) -log build/$(1)/6_final.log flow/lib/final.tcl
+
+build/$(1)/final.gds: build/$(1)/final.odb build/kit/asap7.lyt
+	$(PYTHON_EXE) flow/lib/gds.py build/kit/asap7.lyt build/$(1)/final.def $$@ $(1) \
+	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef \
+	    $(KIT_DIR)/lef/fakeram_256x128.lef $(3) \
+	  --gds $(KIT_DIR)/gds/asap7sc7p5t_28_*_220121a.gds $(3:.lef=.gds)
+
+build/$(1)/views/$(1).lef: build/$(1)/final.odb flow/lib/views.tcl
+	for corner in SS TT FF; do \
+	  LEVEL=$(1) CORNER=$$$$corner $(OPENROAD) -log build/$(1)/views_$$$$corner.log flow/lib/views.tcl || exit 1; \
+	done
+
+build/$(1)/views/$(1).latency build/$(1)/views/$(1)_SS.lib build/$(1)/views/$(1)_TT.lib \
+    build/$(1)/views/$(1)_FF.lib: build/$(1)/views/$(1).lef
+
+build/$(1)/views/$(1).gds: build/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
 build/$(1)/4_groute.guide: build/$(1)/3_place.odb flow/lib/global_route.tcl
 	LEVEL=$(1) $(OPENROAD) -log build/$(1)/4_groute.log flow/lib/global_route.tcl
 
@@ -93,6 +141,12 @@ build/$(1)/$(1).lef: build/$(1)/abstract.inputs
 build/$(1)/$(1).latency build/$(1)/$(1).lib: build/$(1)/$(1).lef
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-groute $(1)-image $(1)-abstract $(1)-check $(1)-early
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views
+$(1)-cts:       build/$(1)/4_cts.odb
+$(1)-route:     build/$(1)/5_route.odb
+$(1)-final:     build/$(1)/final.odb build/$(1)/final.gds
+$(1)-gds:       build/$(1)/final.gds
+$(1)-views:     build/$(1)/views/$(1).lef build/$(1)/views/$(1).gds
 $(1)-synth:     build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-place:     build/$(1)/3_place.odb
@@ -107,11 +161,27 @@ $(1)-check: build/$(1)/3_place.odb
 $(1)-early: build/$(1)/3_place.odb
 	signoff run signoff/$(1).toml --early build/$(1)/3_place.odb
 
+.PHONY: $(1)-targets
+$(1)-targets: $(call targets_database,$(1))
+	@mkdir -p build/layout_checks
+	LEVEL=$(1) DATABASE=$(call targets_database,$(1)) PARASITICS=$(call targets_parasitics,$(1)) \
+	  REVISION=$(REVISION) $(OPENROAD) -log build/layout_checks/$(1)_targets.log flow/check_targets.tcl
+
 endef
 
-$(eval $(call level_rules,lmt_bank,))
-$(eval $(call level_rules,lmt_client,))
-$(eval $(call level_rules,lmt_tile,build/lmt_bank/lmt_bank.lef build/lmt_client/lmt_client.lef))
+# The tile reads the partitions' routed views at every stage.
+ROUTED_VIEWS   := build/lmt_bank/views/lmt_bank.lef build/lmt_client/views/lmt_client.lef
+
+$(eval $(call level_rules,lmt_bank,,))
+$(eval $(call level_rules,lmt_client,,))
+$(eval $(call level_rules,lmt_tile,$(ROUTED_VIEWS),$(ROUTED_VIEWS)))
+
+# Run-time technology file for KLayout, with the LEF list cleared, since the
+# stream-out names every LEF itself.
+build/kit/asap7.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	sed -e 's|<base-path>.*</base-path>|<base-path>$(KIT_DIR)/KLayout/</base-path>|' \
+	    -e 's|<lef-files>.*</lef-files>||' $< > $@
 
 # ----------------------------------------------------------------------------
 # Whole flow and checks
@@ -134,10 +204,60 @@ check-fails: build/lmt_bank/3_place.odb
 	echo "check_floorplan rejected the bad floorplan as expected"
 
 # ----------------------------------------------------------------------------
+# Targets that signoff does not measure
+# ----------------------------------------------------------------------------
+
+.PHONY: targets targets-ir targets-fails
+targets: $(addsuffix -targets,$(LEVELS)) targets-ir
+
+# The drops come from the sign-off runs of every level.
+targets-ir:
+	$(PYTHON_EXE) flow/check_ir.py --reports build/signoff
+
+# $(1): log name, $(2): start of the fault that the case must raise
+define expect_fault
+	status=$$?; \
+	if [ $$status -eq 0 ]; then echo "$(1): the check passed a bad input"; exit 1; fi; \
+	if ! grep -q "^TARGETS FAIL: $(2)" build/layout_checks/$(1).log; then \
+	  echo "$(1): the check failed without the fault '$(2)'"; exit 1; fi; \
+	echo "$(1): rejected as expected"
+endef
+
+# $(1): level, $(2): case, $(3): fault
+define target_case
+	@LEVEL=$(1) DATABASE=$(call targets_database,$(1)) PARASITICS=$(call targets_parasitics,$(1)) \
+	  CASE=tests/cases/$(2).tcl $(OPENROAD) flow/check_targets.tcl > build/layout_checks/$(2).log 2>&1; \
+	$(call expect_fault,$(2),$(3))
+endef
+
+# $(1): folder of reports, $(2): fault
+define ir_case
+	@$(PYTHON_EXE) flow/check_ir.py --reports tests/cases/$(1) > build/layout_checks/$(1).log 2>&1; \
+	$(call expect_fault,$(1),$(2))
+endef
+
+# Every case plants one fault in a routed database or in the sign-off
+# reports, and the check must fail on exactly that fault.
+targets-fails: $(foreach level,$(LEVELS),$(call targets_database,$(level)))
+	@mkdir -p build/layout_checks
+	$(call target_case,lmt_bank,lmt_bank_low_utilization,utilization: )
+	$(call target_case,lmt_bank,lmt_bank_slvt_heavy,slvt: )
+	$(call target_case,lmt_bank,lmt_bank_pin_off_edge,pins: port rsp_data\[0\] is on the top edge)
+	$(call target_case,lmt_bank,lmt_bank_clock_on_port,clocks: clk has no tree since 1 of)
+	$(call target_case,lmt_tile,lmt_tile_wide_channel,channels: u_bank2 to u_bank3)
+	$(call target_case,lmt_tile,lmt_tile_cell_in_keepout,keepout-cells: )
+	$(call target_case,lmt_tile,lmt_tile_wire_in_keepout,keepout-wires: .*case_keepout_wire (M3 M4))
+	$(call target_case,lmt_tile,lmt_tile_strap_in_keepout,keepout-supply: .*VDD (M5))
+	$(call target_case,lmt_tile,lmt_tile_pin_outside_eighth,pins: port lk_req_valid\[0\] of client 0)
+	$(call ir_case,ir_over_limit,ir: lmt_bank: the drop of VDD adds up to)
+	$(call ir_case,ir_missing_rail,ir: lmt_tile: .* has no drop of VSS)
+
+# ----------------------------------------------------------------------------
 # Verification outside the flow
 # ----------------------------------------------------------------------------
 
 include tb/tb.mk
+include tb/scan.mk
 
 .PHONY: model
 model:
@@ -147,15 +267,15 @@ model:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Bench and mutants through signoff on every level, the flow through global
-# placement of the bank with its stage checks, the floorplan check and its
-# rejected case, and the early sign-off of every level. The mutant draw of
-# the tile covers the modules of every level.
+# Bench through signoff on every level, the flow through global placement of
+# the bank with its stage checks, the floorplan check and its rejected case,
+# and the early sign-off of every level. Coverage and mutants run at the tile,
+# whose RTL holds the modules of every level.
 SIGNOFF_CORES  := 4
 
 .PHONY: ci ci-bench ci-early
 ci-bench:
-	signoff run signoff/lmt_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/lmt_tile
+	signoff run signoff/lmt_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/lmt_tile
 	signoff run signoff/lmt_bank.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/lmt_bank
 	signoff run signoff/lmt_client.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/lmt_client
 
@@ -165,6 +285,35 @@ ci-early: build/lmt_bank/3_place.odb build/lmt_client/1_synth.v build/lmt_tile/1
 	signoff run signoff/lmt_tile.toml --early build/lmt_tile/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/lmt_tile.early
 
 ci: ci-bench lmt_bank-place lmt_bank-check check-fails ci-early xcheck
+
+# ----------------------------------------------------------------------------
+# Sign-off and hand-off
+# ----------------------------------------------------------------------------
+
+# Every level is rebuilt as far as its GDS and views, then judged whole, the
+# partitions first, because the tile's levels check reads their verdicts.
+SIGNOFF_JOBS   := 8
+
+.PHONY: signoff handoff
+signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/views/$(level).lef)
+	signoff run signoff/lmt_bank.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/lmt_client.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/lmt_tile.toml -j $(SIGNOFF_JOBS)
+
+# GDS, abstract, Liberty at three corners, netlist, parasitics and the
+# functional constraints of each level, gathered for chip integration.
+HANDOFF        := build/handoff
+
+handoff: $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/views/$(level).lef)
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	ls -l $(HANDOFF)/*
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS)) build/kit

@@ -25,7 +25,13 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Boundary
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view is written with an ideal clock port, because the model
+# would count the clock's driving cell into every arc.
+if {[info exists ::env(LMT_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -45,16 +51,17 @@ set outside [at_mean_arrival clk]
 #   request, client to queue       E2 client  E3 bank     600
 #   update, update unit to queue   top        bank        600
 #   scrub interval                 top        bank        600
-#   pop, allocator to buffer read  E6 top     E7 bank     300
+#   pop, allocator to buffer read  E6 top     E7 bank     250
 #   scan enable, tile pin to flops outside    bank        400
 #   credit, queue to client        E4 bank    E5 client         750
 #   notice, grant to allocator     E4 bank    E5 top            750
 #   response, buffer to crossbar   E7 bank    E8 top            750
 #   update credit, errors, clear   bank       top               750
 #
-# The pop comes from the allocator in the middle of the top band, at most
-# about 150 um away, and leaves the bank 700 ps for the slot match and the
-# 8:1 read of the output buffer.
+# The pop comes from the allocator's register in the middle of the top
+# band, at most about 150 um away: about 50 ps of clock-to-output and 105 ps
+# of buffered wire at SS. Its 250 ps leave the bank 750 ps for the slot match
+# and the 8:1 read of the output buffer, which the routed bank needed.
 
 # requests and credits
 set requests  [get_ports {req_valid* req_sub* req_row* req_tag* req_count* req_rsvd*}]
@@ -67,7 +74,7 @@ set_output_delay {*}$outside -min 0   [get_ports req_credit*]
 set responses [get_ports {notice_valid* notice_client* rsp_tag* rsp_data*}]
 set_output_delay {*}$outside -max 750 $responses
 set_output_delay {*}$outside -min 0   $responses
-set_input_delay  {*}$outside -max 300 [get_ports {pop_valid* pop_client*}]
+set_input_delay  {*}$outside -max 250 [get_ports {pop_valid* pop_client*}]
 set_input_delay  {*}$outside -min 0   [get_ports {pop_valid* pop_client*}]
 
 # updates

@@ -21,7 +21,13 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 # Boundary
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view is written with an ideal clock port, because the model
+# would count the clock's driving cell into every arc.
+if {[info exists ::env(LMT_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -47,6 +53,11 @@ set outside [at_mean_arrival clk]
 #   table ready and reset, to ready  top        outside     250
 #   scan enable, tile pin to flops   outside    client      400
 #
+# Every input that the top drives, unlike the tile's own lookup pins, is
+# held for 50 ps after the clock edge. That is the top's share of hold on
+# these paths: its driving register's clock-to-output at FF plus the wire and
+# buffers that the top adds where a path is short.
+#
 # lk_req_ready is the skid buffer's room gated by rst_n and table_ready. Both
 # enter at the middle of the strip and fan out to all eight ports, so they
 # arrive by 250 ps, which the top meets with the reset synchronizer and the
@@ -62,18 +73,18 @@ set_output_delay {*}$outside -min 0   $lookup_outputs
 
 set long_inputs [get_ports {iss_credit* seed_fold* scan_in*}]
 set_input_delay  {*}$outside -max 600 $long_inputs
-set_input_delay  {*}$outside -min 0   $long_inputs
+set_input_delay  {*}$outside -min 50  $long_inputs
 
 set crossbar_inputs [get_ports {xbar_valid* xbar_tag* xbar_data*}]
 set_input_delay  {*}$outside -max 350 $crossbar_inputs
-set_input_delay  {*}$outside -min 0   $crossbar_inputs
+set_input_delay  {*}$outside -min 50  $crossbar_inputs
 
 set ready_inputs [get_ports {table_ready rst_n}]
 set_input_delay  {*}$outside -max 250 $ready_inputs
-set_input_delay  {*}$outside -min 0   $ready_inputs
+set_input_delay  {*}$outside -min 50  $ready_inputs
 
 set_input_delay  {*}$outside -max 400 [get_ports scan_en]
-set_input_delay  {*}$outside -min 0   [get_ports scan_en]
+set_input_delay  {*}$outside -min 50  [get_ports scan_en]
 
 set registered_outputs [get_ports {iss_valid* iss_index* iss_tag* iss_count* iss_rsvd* scan_out*}]
 set_output_delay {*}$outside -max 750 $registered_outputs

@@ -41,8 +41,10 @@ set outside [at_mean_arrival clk]
 
 # Scan data and the functional ports share the tester's 40% budget on the
 # slow shift clock.
+# The inputs that the top drives keep the functional mode's 50 ps of hold.
 set_input_delay  {*}$outside -max 4000 [all_inputs -no_clocks]
-set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
+set_input_delay  {*}$outside -min 0    [get_ports lk_*]
+set_input_delay  {*}$outside -min 50   [get_ports {iss_* seed_fold* scan_in* xbar_* table_ready rst_n scan_en}]
 
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]

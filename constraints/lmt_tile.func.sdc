@@ -26,7 +26,13 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Boundary
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view is written with an ideal clock port, because the model
+# would count the clock's driving cell into every arc.
+if {[info exists ::env(LMT_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

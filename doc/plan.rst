@@ -377,7 +377,7 @@ just inside that length. The budgets of each pin group follow in the table below
    * - allocator to ``pop_*``
      - top E6
      - bank E7
-     - 300
+     - 250
      -
      - about 150 um
    * - ``rsp_*`` to crossbar
@@ -433,8 +433,10 @@ Logic between a long input and its first register must fit in the 400 ps capture
 registers the update beat and the scrub interval at its edge, before the encoder and the scrubber's interval
 compare. This adds one cycle to the update path and none to the lookup pipeline.
 
-The pop is the one short input. It comes from the allocator in the middle of the top band, at most about 150 um
-away, and leaves the bank 700 ps for the slot match and the 8:1 read of the output buffer. The scan enable also
+The pop is the one short input. It comes from the allocator's register in the middle of the top band, at most
+about 150 um away (about 50 ps of clock-to-output and 105 ps of buffered wire at SS), and leaves the bank 750 ps for
+the slot match and the 8:1 read of the output buffer. The first routed bank missed that read by 29 ps with 700 ps
+(runs/partitions_routed.rst). The scan enable also
 arrives early, because each level needs most of the cycle for its buffer tree. ``table_ready`` and the partition
 reset are the only combinational paths through the client partition. Their registers are placed next to the
 middle of the client's north edge, and from there they reach the farthest ``lk_req_ready`` pin in

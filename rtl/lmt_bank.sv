@@ -168,7 +168,19 @@ module lmt_bank
     );
   end
 
-  assign clear_done = &sub_clear_done;
+  // ==========================================================================
+  // Status output register
+  // ==========================================================================
+
+  // The two sub-banks' done flags stand at opposite ends of the partition, so
+  // their AND is registered before it leaves for the top.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      clear_done <= 1'b0;
+    end else begin
+      clear_done <= &sub_clear_done;
+    end
+  end
 
   // chains are stitched after synthesis
   assign scan_out = '0;

@@ -56,9 +56,14 @@ module lmt_request_queue
     logic              slot_clk;
     logic [SLOT_W-1:0] stored;
 
+    // The free slot under the write pointer takes the push bus every cycle,
+    // whether or not a request comes, so that the gate's enable is a
+    // register and not the request that arrives late from the client. A
+    // push only ever lands in a free slot, and a slot that holds a request
+    // is never clocked.
     lmt_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((push & write_pointer[k]) | ~rst_n),
+      .enable      ((write_pointer[k] & ~slot_valid[k]) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );

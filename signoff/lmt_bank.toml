@@ -65,7 +65,7 @@ input_ns  = [0.0, 0.4]
 [[timing.port]]
 name      = "pop_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.3]
+input_ns  = [0.0, 0.25]
 
 [[timing.port]]
 name      = "scan_out*"

@@ -40,38 +40,38 @@ output_ns = [0.0, 0.45]
 [[timing.port]]
 name      = "iss_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.6]
+input_ns  = [0.05, 0.6]
 output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name      = "seed_fold*"
 modes     = ["func"]
-input_ns  = [0.0, 0.6]
+input_ns  = [0.05, 0.6]
 
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.6]
+input_ns  = [0.05, 0.6]
 
 [[timing.port]]
 name      = "xbar_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.35]
+input_ns  = [0.05, 0.35]
 
 [[timing.port]]
 name      = "table_ready"
 modes     = ["func"]
-input_ns  = [0.0, 0.25]
+input_ns  = [0.05, 0.25]
 
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [0.0, 0.25]
+input_ns  = [0.05, 0.25]
 
 [[timing.port]]
 name      = "scan_en"
 modes     = ["func"]
-input_ns  = [0.0, 0.4]
+input_ns  = [0.05, 0.4]
 
 [[timing.port]]
 name      = "scan_out*"
@@ -83,6 +83,41 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "iss_*"
+modes     = ["shift"]
+input_ns  = [0.05, 4.0]
+
+[[timing.port]]
+name      = "seed_fold*"
+modes     = ["shift"]
+input_ns  = [0.05, 4.0]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.05, 4.0]
+
+[[timing.port]]
+name      = "xbar_*"
+modes     = ["shift"]
+input_ns  = [0.05, 4.0]
+
+[[timing.port]]
+name      = "table_ready"
+modes     = ["shift"]
+input_ns  = [0.05, 4.0]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [0.05, 4.0]
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [0.05, 4.0]
 
 [[inserted]]
 hold   = { scan_en = 0 }

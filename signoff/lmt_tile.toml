@@ -61,6 +61,12 @@ reason = "scan flip-flops are swapped in after synthesis and chained by location
 # partitions' own runs.
 [[macro]]
 name = "lmt_bank"
+lef  = "build/lmt_bank/views/lmt_bank.lef"
+gds  = "build/lmt_bank/views/lmt_bank.gds"
+lib  = { slow = "build/lmt_bank/views/lmt_bank_SS.lib", typical = "build/lmt_bank/views/lmt_bank_TT.lib", fast = "build/lmt_bank/views/lmt_bank_FF.lib" }
 
 [[macro]]
 name = "lmt_client"
+lef  = "build/lmt_client/views/lmt_client.lef"
+gds  = "build/lmt_client/views/lmt_client.gds"
+lib  = { slow = "build/lmt_client/views/lmt_client_SS.lib", typical = "build/lmt_client/views/lmt_client_TT.lib", fast = "build/lmt_client/views/lmt_client_FF.lib" }

@@ -17,21 +17,43 @@ suppress_message PPL 70
 # ----------------------------------------------------------------------------
 
 # Kit Liberty goes first, so that the SDC is read in its ps and fF units.
-proc read_views {} {
+# With more than one corner, each gets its own Liberty, and the SRAM's one
+# typical view serves them all. A hardened block's view of a corner is
+# build/BLOCK/BLOCK_CORNER.lib once the block is routed, and its placed
+# estimate build/BLOCK/BLOCK.lib before.
+proc read_views {{corners SS}} {
   global tech_lef cell_lefs sram_lef sram_lib vt_list hardened_blocks
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
   }
   read_lef $sram_lef
-  foreach lib [kit_libs SS $vt_list] {
-    read_liberty $lib
-  }
-  read_liberty $sram_lib
   foreach block $hardened_blocks {
-    read_lef     build/$block/$block.lef
-    read_liberty build/$block/$block.lib
+    read_lef [block_view $block lef]
   }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [kit_libs $corner $vt_list] {
+      read_liberty {*}$corner_args $lib
+    }
+    read_liberty {*}$corner_args $sram_lib
+    foreach block $hardened_blocks {
+      read_liberty {*}$corner_args [block_view $block lib $corner]
+    }
+  }
+}
+
+# The routed views of a block, or with block_views set to placed, the trial
+# views of its placed database.
+proc block_view {block kind {corner SS}} {
+  global block_views
+  if {[info exists block_views] && $block_views eq "placed"} {
+    return [expr {$kind eq "lef" ? "build/$block/$block.lef" : "build/$block/$block.lib"}]
+  }
+  return [expr {$kind eq "lef" ? "build/$block/views/$block.lef" : "build/$block/views/${block}_$corner.lib"}]
 }
 
 # ----------------------------------------------------------------------------

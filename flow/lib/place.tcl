@@ -16,7 +16,7 @@ set_estimates
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {$master in $hardened_blocks} {
-    set latency [string trim [read [open build/$master/$master.latency]]]
+    set latency [string trim [read [open [file rootname [block_view $master lef]].latency]]]
     set_clock_latency -[expr {$latency}] [get_pins [$inst getName]/clk]
   }
 }
@@ -57,6 +57,28 @@ remove_buffers
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# A port that abuts a hardened block's pin needs no buffer of its own, since
+# the block buffers it inside. A buffer could only stand beside the block, so
+# the net would cross the block's abstract twice.
+set abutted_buffers {}
+if {![info exists abutted_ports]} {
+  set abutted_ports {}
+}
+foreach port [ports_matching $abutted_ports] {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match {input*} [$inst getName]] || [string match {output*} [$inst getName]]} {
+      lappend abutted_buffers [$inst getName]
+    }
+  }
+}
+if {[llength $abutted_buffers] > 0} {
+  remove_buffers {*}$abutted_buffers
+}
+puts "port buffers removed at abutted ports: [llength $abutted_buffers]"
+
 repair_design
 detailed_placement
 

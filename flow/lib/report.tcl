@@ -19,7 +19,7 @@ proc report_stage {stage} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
-    if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    if {[$master getType] in {CORE_WELLTAP ENDCAP} || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set cell_area [expr {$cell_area + $area}]
     incr cells
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {

@@ -1,6 +1,21 @@
 # ============================================================================
-# clock.tcl : client-port partition clock tree stage
+# clock.tcl : client-port partition clock tree settings
 # ============================================================================
 
-# The clock tree stage follows placement. Until it is built, every stage
-# times the clocks as ideal.
+# The tree is estimated on M5, which has about a third of the resistance
+# that the platform assumes for clock wires, and uses LVT buffers, so that
+# the insertion delay and the OCV that it collects stay short.
+set clock_wire_layer      M5
+set clock_root_buffer     BUFx12_ASAP7_75t_L
+set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set sram_clock_pin        clk
+
+# Flat timing of the tile sees a few ps less hold inside a partition than
+# the partition alone, so hold is repaired to 6 ps beyond the uncertainty.
+set hold_margin_ps        6
+
+# Gated branches further than the tolerance from the mean arrival are moved
+# toward it, a few passes.
+set clock_delay_buffer    BUFx2_ASAP7_75t_L
+set clock_balance_tolerance_ps 10
+set clock_balance_passes  3

@@ -1,6 +1,21 @@
 # ============================================================================
-# clock.tcl : tile top level clock tree stage
+# clock.tcl : tile top-level clock tree settings
 # ============================================================================
 
-# The clock tree stage follows placement. Until it is built, every stage
-# times the clocks as ideal.
+# The tree is estimated on M5 and uses LVT buffers, as in the partitions.
+set clock_wire_layer      M5
+set clock_root_buffer     BUFx12_ASAP7_75t_L
+set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set sram_clock_pin        clk
+set hold_margin_ps        6
+
+# The top's registers wait for the partitions' own insertion delay behind a
+# chain of delay cells of about 55 ps each.
+set clock_chain_cell      HB4xp67_ASAP7_75t_L
+set clock_chain_delay_ps  55
+
+# Gated branches further than the tolerance from the mean arrival are moved
+# toward it, a few passes.
+set clock_delay_buffer    BUFx2_ASAP7_75t_L
+set clock_balance_tolerance_ps 10
+set clock_balance_passes  3

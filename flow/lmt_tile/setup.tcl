@@ -44,6 +44,7 @@ set pin_layer_vertical    M5
 
 set pin_sides             {lk_* bottom * left}
 set slice_ports           {lk_*}
+set abutted_ports          {lk_*}
 set slice_origin          [lindex $client_origin 0]
 set slice_width           [expr {475.0 / 8}]
 set macro_orients         {{u_bank} R0 {u_client} R0}
@@ -62,3 +63,9 @@ set scan_chains           {{clk 20} {clk 21} {clk 22} {reg_clk 23}}
 set max_fanout              24
 set place_density         0.55
 set setup_margin_ps       0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment      0.25

@@ -1,0 +1,65 @@
+# ============================================================================
+# route.tcl : global and detailed routing with repair between
+# ============================================================================
+
+source flow/lib/openroad.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+
+source flow/$level/clock.tcl
+
+read_views {SS FF}
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+set_estimates
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -congestion_report_file $build_dir/5_groute_congestion.rpt -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_groute
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_groute_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage 5_2_repair
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Fill and decap cells go in ahead of the detailed route, which then sees
+# their rails and pins.
+# Each threshold flavour has its own implant, so every row gap needs the fill
+# of its neighbours' flavour.
+set fill_masters {}
+foreach flavour {R L SL} {
+  foreach cell $fill_cells {
+    lappend fill_masters [regsub {_R$} $cell _$flavour]
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+write_db $build_dir/5_groute.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $build_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+puts "routing violations: [detailed_route_num_drvs]"
+write_db $build_dir/5_route.odb
