@@ -17,14 +17,24 @@ module lmt_tile_tb;
   localparam real REG_PERIOD         = 5.0;
   localparam real REG_PHASE          = 0.35;
   localparam int  LATENCY_TARGET     = 13;
+  localparam int  LATENCY_NOMINAL    = 9;
   localparam real THROUGHPUT_TARGET  = 6.0;
   localparam int  WORKLOAD_CYCLES    = 4000;
   localparam int  PERMUTATION_CYCLES = 2048;
   localparam int  PLANTED_ROWS       = 24;
   localparam int  HOTSPOT_CYCLES     = 80;
+  localparam int  SPLIT_CYCLES       = 320;
+  localparam int  SPLIT_RATE         = 75;
+  localparam int  SPLIT_SHARE        = 4;
+  localparam int  SPLIT_OWN_LIMIT    = 8;
+  localparam int  SPLIT_SHARED_LIMIT = 3;
+  localparam int  SPLIT_PARTNERS     = 4;
   localparam int  SWEEP_ROW          = 200;
   localparam int  STREAM_ROW         = 400;
   localparam int  OVERDUE_ROWS       = 9;
+  localparam int  SATURATE_ROW       = 310;
+  localparam int  SATURATE_ROUNDS    = 16400;
+  localparam int  SATURATE_BATCH     = 2050;
   localparam int  BURSTS             = 8;
   localparam int  MAX_ERRORS         = 20;
 
@@ -294,6 +304,7 @@ module lmt_tile_tb;
     GEN_RANDOM,
     GEN_PERMUTATION,
     GEN_HOTSPOT,
+    GEN_SPLIT,
     GEN_LIST
   } gen_mode_t;
 
@@ -304,6 +315,12 @@ module lmt_tile_tb;
   bit          gen_reserved;
   int          gen_shift;
   int          gen_subbank;
+  int          gen_client;
+  int          gen_own;
+  int          gen_private [CLIENTS];
+  bit          split_check;
+  int          split_due;
+  int          split_missed;
   logic [11:0] gen_list [$];
   int          next_tag [CLIENTS];
 
@@ -315,14 +332,42 @@ module lmt_tile_tb;
     gen_reserved = 1'b1;
     gen_shift    = 0;
     gen_subbank  = 0;
-    for (int c = 0; c < CLIENTS; c++)
-      next_tag[c] = 0;
+    gen_client   = 0;
+    gen_own      = 0;
+    split_check  = 1'b0;
+    split_due    = 0;
+    split_missed = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      next_tag[c]    = 0;
+      gen_private[c] = 0;
+    end
     lk_req_valid = '0;
     lk_req_key   = '0;
     lk_req_tag   = '0;
     lk_req_op    = '0;
     lk_req_count = '0;
   end
+
+  function automatic int unanswered(int c, int subbank);
+    int total;
+    total = 0;
+    for (int t = 0; t < TAGS; t++)
+      if (outstanding[c][t].valid && outstanding[c][t].index % SUBBANKS == subbank)
+        total++;
+    return total;
+  endfunction
+
+  // The measured client of GEN_SPLIT keeps fewer lookups in flight than
+  // the output buffer of its own sub-bank holds and than its credits on the
+  // shared one, so that a lookup to its own sub-bank is never held on the
+  // way to the allocator.
+  function automatic bit split_may_request(int c);
+    if (c != gen_client)
+      return 1'b1;
+    if ($urandom_range(1, 100) > SPLIT_RATE)
+      return 1'b0;
+    return unanswered(c, gen_own) < SPLIT_OWN_LIMIT;
+  endfunction
 
   function automatic void generate_request(int c, output logic [2:0] op, output logic [63:0] key);
     int choice;
@@ -338,6 +383,13 @@ module lmt_tile_tb;
       end
       GEN_PERMUTATION: key[2:0] = 3'((c + gen_shift) % SUBBANKS);
       GEN_HOTSPOT:     key[2:0] = 3'(gen_subbank);
+      GEN_SPLIT: begin
+        key[2:0] = 3'(gen_subbank);
+        if (c == gen_client && ($urandom_range(1, SPLIT_SHARE) != 1 || unanswered(c, gen_subbank) >= SPLIT_SHARED_LIMIT))
+          key[2:0] = 3'(gen_own);
+        if (c != gen_client && $urandom_range(0, 1) == 0)
+          key[2:0] = 3'(gen_private[c]);
+      end
       GEN_LIST:        key[11:0] = gen_list[$urandom_range(0, gen_list.size() - 1)];
       default: ;
     endcase
@@ -358,6 +410,27 @@ module lmt_tile_tb;
     logic [5:0]  tag;
     bit          have;
     bit          from_queue;
+    bit          due;
+
+    // From the nominal response cycle of a lookup to its own sub-bank until
+    // it is answered, the measured client of GEN_SPLIT holds a response in a
+    // sub-bank where no other client has one. The allocator must then give
+    // it a response in every cycle.
+    if (bench_armed && rst_n && split_check) begin
+      due = 1'b0;
+      for (int t = 0; t < TAGS; t++)
+        if (outstanding[gen_client][t].valid && outstanding[gen_client][t].index % SUBBANKS == gen_own &&
+            outstanding[gen_client][t].accepted + LATENCY_NOMINAL + 1 <= cycle)
+          due = 1'b1;
+      if (due) begin
+        split_due++;
+        if (!lk_rsp_valid[gen_client]) begin
+          split_missed++;
+          fail($sformatf("client %0d gets no response while one of its own sub-bank %0d is due (shared sub-bank %0d)",
+                         gen_client, gen_own, gen_subbank));
+        end
+      end
+    end
 
     // responses
     if (!rst_n)
@@ -386,7 +459,8 @@ module lmt_tile_tb;
             have       = 1'b1;
             from_queue = 1'b1;
           end
-        end else if (gen_mode != GEN_IDLE && gen_clients[c] && $urandom_range(1, 100) <= gen_rate) begin
+        end else if (gen_mode != GEN_IDLE && gen_clients[c] && $urandom_range(1, 100) <= gen_rate &&
+                     (gen_mode != GEN_SPLIT || split_may_request(c))) begin
           generate_request(c, op, key);
           have = 1'b1;
         end
@@ -946,8 +1020,10 @@ module lmt_tile_tb;
       longint start;
       longint answered;
       int     missed;
+      int     partner;
+      int     spare;
       real    rate;
-      watchdog_cycles = 8000;
+      watchdog_cycles = 30000;
 
       // A scrub read would take a slot that this traffic needs
       start_up(1'b1);
@@ -994,6 +1070,50 @@ module lmt_tile_tb;
       $display("FIGURE hotspot_lookups_per_cycle %.2f", rate);
       if (rate < 0.9)
         fail($sformatf("hot spot: %.2f lookups per cycle, one per cycle expected", rate));
+      gen_mode = GEN_IDLE;
+      wait_lookups();
+
+      // Split traffic: the measured client sends to a sub-bank of its own and
+      // to one shared with partners, which send half of their lookups there
+      // and half to private sub-banks, so responses queue on the shared one.
+      // When the shared sub-bank accepts a partner in the first allocator
+      // iteration, the second must match the measured client with its own
+      // sub-bank. Every client is measured with every own sub-bank.
+      for (int c = 0; c < CLIENTS; c++)
+        for (int own = 0; own < SUBBANKS; own++) begin
+          gen_client     = c;
+          gen_own        = own;
+          gen_subbank    = (own + 1 + (c + own) % 7) % SUBBANKS;
+          gen_clients    = '0;
+          gen_clients[c] = 1'b1;
+
+          // partners and their private sub-banks
+          partner = (c + own) % CLIENTS;
+          spare   = 0;
+          for (int k = 0; k < SPLIT_PARTNERS; k++) begin
+            partner = (partner + 1) % CLIENTS;
+            if (partner == c)
+              partner = (partner + 1) % CLIENTS;
+            while (spare == own || spare == gen_subbank)
+              spare++;
+            gen_private[partner] = spare;
+            gen_clients[partner] = 1'b1;
+            spare++;
+          end
+
+          gen_rate    = 100;
+          gen_mode    = GEN_SPLIT;
+          split_check = 1'b1;
+          wait_cycles(SPLIT_CYCLES);
+          gen_mode = GEN_IDLE;
+          wait_lookups();
+          split_check = 1'b0;
+        end
+      gen_clients = 8'hFF;
+      $display("split traffic: %0d cycles with a response of the own sub-bank due, %0d without a response",
+               split_due, split_missed);
+      if (split_due < CLIENTS * SUBBANKS * SPLIT_CYCLES / 4)
+        fail($sformatf("split traffic: only %0d cycles with a response of the own sub-bank due", split_due));
       drain();
     endtask
 
@@ -1164,7 +1284,7 @@ module lmt_tile_tb;
       logic [31:0] expected [$];
       bit          done;
       longint      answered;
-      watchdog_cycles = 20000;
+      watchdog_cycles = 40000;
       start_up(1'b1);
 
       // reset values
@@ -1282,6 +1402,32 @@ module lmt_tile_tb;
       check_registers("after CONTROL written with bit 0 clear");
       csr_write(ADDR_CONTROL, 32'h1);
       check_registers("after the counter clear");
+
+      // Both counters saturate: a corrected word in the even sub-banks and
+      // an uncorrectable one in the odd, read by every client in every cycle
+      // without conflicts, 4 events of each kind per cycle.
+      for (int sub = 0; sub < SUBBANKS; sub++)
+        plant_error(make_index(SATURATE_ROW, sub), random_entry(),
+                    (sub % 2 == 0) ? inject_one($urandom_range(0, 127)) : inject_two(20, 100));
+      wait_cycles(VISIBILITY);
+      for (int round = 0; round < SATURATE_ROUNDS; round += SATURATE_BATCH) begin
+        for (int k = round; k < round + SATURATE_BATCH; k++)
+          for (int c = 0; c < CLIENTS; c++)
+            lookup_index_direct(c, make_index(SATURATE_ROW, (c + k) % SUBBANKS));
+        wait_lookups();
+      end
+      drain();
+
+      // The reads of the last round share a cycle, so the index of a later
+      // lone read is the one that LAST_UNCORRECTABLE must hold.
+      lookup_index_direct(0, bad_index);
+      drain();
+      if (regs.corrected != 16'hFFFF || regs.uncorrectable != 16'hFFFF)
+        fail($sformatf("saturation: the model counted %04h corrected and %04h uncorrectable events",
+                       regs.corrected, regs.uncorrectable));
+      check_registers("after both error counters saturated");
+      csr_write(ADDR_CONTROL, 32'h1);
+      check_registers("after clearing saturated counters");
     endtask
 
     // Holds the directed lookups of every client until the matching updates
