@@ -43,8 +43,8 @@ set outside [at_mean_arrival clk]
 # slow shift clock.
 # The inputs that the top drives keep the functional mode's 50 ps of hold.
 set_input_delay  {*}$outside -max 4000 [all_inputs -no_clocks]
-set_input_delay  {*}$outside -min 0    [get_ports lk_*]
-set_input_delay  {*}$outside -min 50   [get_ports {iss_* seed_fold* scan_in* xbar_* table_ready rst_n scan_en}]
+set_input_delay  {*}$outside -min 0    [get_ports {lk_req_valid* lk_req_key* lk_req_tag* lk_req_op* lk_req_count*}]
+set_input_delay  {*}$outside -min 50   [get_ports {iss_credit* seed_fold* scan_in* xbar_* table_ready rst_n scan_en}]
 
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]

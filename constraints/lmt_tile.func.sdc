@@ -35,6 +35,10 @@ if {[info exists ::env(LMT_TIMING_VIEW)]} {
 }
 set_load 5 [all_outputs]
 
+# The partitions' timing views carry no slew limit on their pins, so the
+# top's nets between them are held to the cells' own limit here.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_clock     [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]

@@ -37,6 +37,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The partitions' timing views carry no slew limit on their pins, so the
+# top's nets between them are held to the cells' own limit here.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_clock     [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]

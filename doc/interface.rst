@@ -473,7 +473,9 @@ free may differ between implementations and between runs, and a test must accept
        lookup grants to other clients of that sub-bank.
    * - Lookups of one client to several sub-banks
      - The order of the responses is free. A client receives at most one response per cycle. The top chooses
-       among the sub-banks that hold responses for it round robin, so none waits without bound.
+       among the sub-banks that hold responses for it round robin, so none waits without bound. When the buffered
+       responses of a client lie in two sub-banks and no other client has a response buffered in one of them, the
+       client receives a response in every cycle.
    * - SEED write and lookups
      - A lookup accepted after the write's acknowledge uses the new seed. A lookup accepted earlier uses the old or
        the new seed.

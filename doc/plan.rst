@@ -476,13 +476,37 @@ the top's constraints.
 Wide registers written under an enable (queue slots, output-buffer slots, read-data registers, window entries,
 crossbar registers) are clocked through ``lmt_clock_gate``, a wrapper of the ASAP7 ICG cell with its test enable
 on ``scan_en``. Every gate's enable includes its domain's reset, so a gated flip-flop sees its synchronous reset
-edge.
+edge. A gate is clocked ahead of its registers by its own delay and its subtree, so an enable that follows a late
+input has little time. The request queue slots are therefore enabled by registers alone: the free slot under the
+write pointer takes the push bus every cycle, and a push only ever lands in that slot.
 
 There are 24 scan chains: 4 in each bank partition, 4 in the client partition, 3 on ``clk`` in the top and 1 on
 ``reg_clk``. No chain mixes clocks, and no chain ends on the first stage of a synchronizer. The reset synchronizer
 cells are kept out of the chains. Chains are stitched after synthesis, and the chain lengths are to be measured.
 
-9.3 Resets
+9.3 Clock Trees
+---------------
+
+Each level builds its own tree after placement (``flow/lib/cts.tcl``, settings in ``flow/LEVEL/clock.tcl``). The
+tree uses LVT buffers (BUFx4, BUFx8, BUFx12) and is estimated on M5, whose resistance is about a third of the
+platform's default for clock wires. Three steps follow the tree builder.
+
+* SRAM clock pins are taken off the clock net before the tree is built, because the builder would otherwise give
+  the SRAMs a macro tree of their own, clocked well before the registers that they talk to. Each SRAM then gets a
+  twin of its nearest leaf buffer, driven from the same net, so that it is clocked with the registers of that leaf.
+* Gated branches are balanced. The builder puts a gate with a shallow subtree up to 40 ps before the mean
+  register arrival and one with a deep subtree as much after it. In three passes, each branch whose registers'
+  mean arrival is more than 10 ps early gets a delay buffer ahead of its gate, and each late one a stronger gate.
+* At the tile, the partitions' registers are clocked later than their clock pins by their own mean insertion
+  delay, which their timing views contain. The top's register tree is delayed by a chain of delay cells behind
+  the point where it leaves the partitions' tree, until its mean arrival equals the latest partition's registers,
+  and an early partition gets a chain at its pin.
+
+The constraints are then read again, so that the port budgets count from the registers' mean arrival, and timing is
+repaired at SS for setup and at SS and FF for hold, with 6 ps of hold margin beyond the 8 ps uncertainty. The
+measured insertion delay and skew of each level are given in the run records and the README.
+
+9.4 Resets
 ----------
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous inputs. Functional flip-flops use synchronous reset, because no

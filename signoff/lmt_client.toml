@@ -78,14 +78,9 @@ name      = "scan_out*"
 modes     = ["func"]
 output_ns = [0.0, 0.75]
 
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name      = "iss_*"
+name      = "iss_credit*"
 modes     = ["shift"]
 input_ns  = [0.05, 4.0]
 
@@ -118,6 +113,12 @@ input_ns  = [0.05, 4.0]
 name      = "scan_en"
 modes     = ["shift"]
 input_ns  = [0.05, 4.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 [[inserted]]
 hold   = { scan_en = 0 }

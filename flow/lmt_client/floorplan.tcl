@@ -24,7 +24,9 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 # ----------------------------------------------------------------------------
 
 # Grid pins are the M6 straps, which the top joins from M7.
-set m5_strap       {0.3 5.4 0.312}
+# The first M5 strap stands half a pitch in from the west edge, because its
+# M2 to M5 via stacks would otherwise short the M4 pins there.
+set m5_strap       {2.7 5.4 0.312}
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -34,7 +36,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -143,7 +143,9 @@ foreach name {u_core_reset.u_stage1 u_core_reset.u_stage2 table_ready$_SDFF_PN0_
 # south over everything and take up the partitions' M6 grid pins, and the M8
 # and M9 straps carry the supply. The cut pitches keep the stacked vias to the
 # spacing of the kit's rules.
-set m5_strap       {0.3 5.4 0.312}
+# The first M5 strap stands half a pitch in from the west edge, because its
+# M2 to M5 via stacks would otherwise short the M4 pins there.
+set m5_strap       {2.7 5.4 0.312}
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -153,7 +155,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 2.7
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
 add_pdn_stripe  -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 4.0
@@ -176,9 +178,9 @@ pdngen
 # ----------------------------------------------------------------------------
 
 # Each lookup pin stands on the south edge right under the client pin that it
-# feeds. The update, register, clock, reset and scan pins are on the west
-# edge: update and register ports along the band, where the update unit and
-# the register block sit, and clocks, resets and scan above them.
+# feeds. The lookup nets keep no buffer at the tile, because the client
+# buffers every one of them inside, and a buffer could only stand beside the
+# client, so that the net would cross it twice.
 foreach port [ports_matching lk_*] {
   set iterm [$client findITerm $port]
   set box   [$iterm getBBox]
@@ -186,10 +188,16 @@ foreach port [ports_matching lk_*] {
   set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $pin_layer_vertical] getWidth]]
   place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x 0] \
     -pin_size [list $width 0.4] -force_to_die_boundary
+  [[$block findBTerm $port] getNet] setDoNotTouch 1
 }
 
+# The update, register, clock, reset and scan pins are on the west edge of
+# the band, where their nets can be buffered on the way east: update and
+# register ports in its lower part, by the update unit and the register
+# block, and clocks, resets and scan above them.
 set band_bottom [expr {[lindex $client_origin 1] + 12.0}]
 set band_top    [expr {$core_top - 112.0 - 1.0}]
-place_pin_row [ports_matching {upd_* csr_*}] left $band_bottom $band_top $pin_layer_horizontal
+set band_split  [expr {$band_bottom + 0.7 * ($band_top - $band_bottom)}]
+place_pin_row [ports_matching {upd_* csr_*}] left $band_bottom $band_split $pin_layer_horizontal
 place_pin_row [ports_matching {clk rst_n reg_clk reg_rst_n scan_*}] left \
-  [expr {$band_top + 2.0}] [expr {$die_height - 2.0}] $pin_layer_horizontal
+  [expr {$band_split + 1.0}] $band_top $pin_layer_horizontal
