@@ -21,7 +21,10 @@ module lmt_tile_tb;
   localparam real THROUGHPUT_TARGET  = 6.0;
   localparam int  WORKLOAD_CYCLES    = 4000;
   localparam int  PERMUTATION_CYCLES = 2048;
-  localparam int  PLANTED_ROWS       = 24;
+  localparam int  PLANTED_ROWS       = 36;
+  localparam int  HAZARD_STEPS       = 12;
+  localparam int  OTHER_ROW_OFFSET   = 256;
+  localparam int  OVERDUE_SWEEP      = 32;
   localparam int  HOTSPOT_CYCLES     = 80;
   localparam int  SPLIT_CYCLES       = 320;
   localparam int  SPLIT_RATE         = 75;
@@ -29,7 +32,10 @@ module lmt_tile_tb;
   localparam int  SPLIT_OWN_LIMIT    = 8;
   localparam int  SPLIT_SHARED_LIMIT = 3;
   localparam int  SPLIT_PARTNERS     = 4;
+  localparam int  WINDOW_CYCLES      = 200;
+  localparam int  WINDOW_HELD        = 7;
   localparam int  SWEEP_ROW          = 200;
+  localparam int  SCRUB_RUN_CYCLES   = 9 * 512 + 224;
   localparam int  STREAM_ROW         = 400;
   localparam int  OVERDUE_ROWS       = 9;
   localparam int  SATURATE_ROW       = 310;
@@ -305,6 +311,7 @@ module lmt_tile_tb;
     GEN_PERMUTATION,
     GEN_HOTSPOT,
     GEN_SPLIT,
+    GEN_WINDOW,
     GEN_LIST
   } gen_mode_t;
 
@@ -321,22 +328,28 @@ module lmt_tile_tb;
   bit          split_check;
   int          split_due;
   int          split_missed;
+  bit          window_check;
+  int          window_loaded;
+  int          window_stalls;
   logic [11:0] gen_list [$];
   int          next_tag [CLIENTS];
 
   initial begin
-    gen_mode     = GEN_IDLE;
-    gen_clients  = 8'hFF;
-    gen_rate     = 100;
-    gen_hashed   = 1'b1;
-    gen_reserved = 1'b1;
-    gen_shift    = 0;
-    gen_subbank  = 0;
-    gen_client   = 0;
-    gen_own      = 0;
-    split_check  = 1'b0;
-    split_due    = 0;
-    split_missed = 0;
+    gen_mode      = GEN_IDLE;
+    gen_clients   = 8'hFF;
+    gen_rate      = 100;
+    gen_hashed    = 1'b1;
+    gen_reserved  = 1'b1;
+    gen_shift     = 0;
+    gen_subbank   = 0;
+    gen_client    = 0;
+    gen_own       = 0;
+    split_check   = 1'b0;
+    split_due     = 0;
+    split_missed  = 0;
+    window_check  = 1'b0;
+    window_loaded = 0;
+    window_stalls = 0;
     for (int c = 0; c < CLIENTS; c++) begin
       next_tag[c]    = 0;
       gen_private[c] = 0;
@@ -357,11 +370,11 @@ module lmt_tile_tb;
     return total;
   endfunction
 
-  // The measured client of GEN_SPLIT keeps fewer lookups in flight than
-  // the output buffer of its own sub-bank holds and than its credits on the
-  // shared one, so that a lookup to its own sub-bank is never held on the
-  // way to the allocator.
-  function automatic bit split_may_request(int c);
+  // The measured client of GEN_SPLIT and GEN_WINDOW keeps fewer lookups in
+  // flight than the output buffer of its own sub-bank holds, and leaves
+  // cycles free on its response port, so that a lookup to its own sub-bank
+  // is never held on the way to the allocator.
+  function automatic bit measured_may_request(int c);
     if (c != gen_client)
       return 1'b1;
     if ($urandom_range(1, 100) > SPLIT_RATE)
@@ -389,6 +402,11 @@ module lmt_tile_tb;
           key[2:0] = 3'(gen_own);
         if (c != gen_client && $urandom_range(0, 1) == 0)
           key[2:0] = 3'(gen_private[c]);
+      end
+      GEN_WINDOW: begin
+        key[2:0] = 3'(gen_subbank);
+        if (c == gen_client && unanswered(c, gen_subbank) >= WINDOW_HELD)
+          key[2:0] = 3'(gen_own);
       end
       GEN_LIST:        key[11:0] = gen_list[$urandom_range(0, gen_list.size() - 1)];
       default: ;
@@ -432,6 +450,20 @@ module lmt_tile_tb;
       end
     end
 
+    // The measured client of GEN_WINDOW has at most WINDOW_HELD lookups to
+    // the hot sub-bank in flight. With every credit of that sub-bank taken,
+    // the rest fill 3 of the 4 window entries, so the fourth passes lookups
+    // to its own sub-bank and its ready never falls.
+    if (bench_armed && rst_n && window_check) begin
+      if (unanswered(gen_client, gen_subbank) >= WINDOW_HELD)
+        window_loaded++;
+      if (lk_req_valid[gen_client] && !lk_req_ready[gen_client]) begin
+        window_stalls++;
+        fail($sformatf("client %0d ready low with %0d lookups to hot sub-bank %0d in flight (own sub-bank %0d)",
+                       gen_client, unanswered(gen_client, gen_subbank), gen_subbank, gen_own));
+      end
+    end
+
     // responses
     if (!rst_n)
       discard_outstanding();
@@ -460,7 +492,7 @@ module lmt_tile_tb;
             from_queue = 1'b1;
           end
         end else if (gen_mode != GEN_IDLE && gen_clients[c] && $urandom_range(1, 100) <= gen_rate &&
-                     (gen_mode != GEN_SPLIT || split_may_request(c))) begin
+                     (!(gen_mode inside {GEN_SPLIT, GEN_WINDOW}) || measured_may_request(c))) begin
           generate_request(c, op, key);
           have = 1'b1;
         end
@@ -1023,7 +1055,7 @@ module lmt_tile_tb;
       int     partner;
       int     spare;
       real    rate;
-      watchdog_cycles = 30000;
+      watchdog_cycles = 36000;
 
       // A scrub read would take a slot that this traffic needs
       start_up(1'b1);
@@ -1114,6 +1146,29 @@ module lmt_tile_tb;
                split_due, split_missed);
       if (split_due < CLIENTS * SUBBANKS * SPLIT_CYCLES / 4)
         fail($sformatf("split traffic: only %0d cycles with a response of the own sub-bank due", split_due));
+
+      // Hot sub-bank against the issue window: the other clients load one
+      // sub-bank, and the measured client keeps WINDOW_HELD lookups there
+      // and sends the rest to a sub-bank of its own.
+      gen_clients = 8'hFF;
+      for (int c = 0; c < CLIENTS; c++)
+        for (int k = 0; k < 2; k++) begin
+          gen_client   = c;
+          gen_subbank  = (c + 3 + 2 * k) % SUBBANKS;
+          gen_own      = (gen_subbank + 1 + (c + k) % 7) % SUBBANKS;
+          gen_rate     = 100;
+          gen_mode     = GEN_WINDOW;
+          window_check = 1'b1;
+          wait_cycles(WINDOW_CYCLES);
+          gen_mode = GEN_IDLE;
+          wait_lookups();
+          window_check = 1'b0;
+        end
+      $display("hot sub-bank: %0d cycles with %0d lookups held by the measured client, %0d cycles with ready low",
+               window_loaded, WINDOW_HELD, window_stalls);
+      if (window_loaded < CLIENTS * 2 * WINDOW_CYCLES / 2)
+        fail($sformatf("hot sub-bank: only %0d cycles with %0d lookups held by the measured client",
+                       window_loaded, WINDOW_HELD));
       drain();
     endtask
 
@@ -1472,12 +1527,13 @@ module lmt_tile_tb;
       logic [11:0] index;
       logic [11:0] poisoned [2];
       logic [11:0] repaired;
-      logic [11:0] scrubbed [4];
+      logic [11:0] scrubbed [6];
+      logic [11:0] unscrubbed [2];
       logic [11:0] broken;
       logic [14:0] mask;
       int          data_bit;
       int          cleaned [SUBBANKS];
-      watchdog_cycles = 60000;
+      watchdog_cycles = 70000;
       start_up(1'b1);
       table_model.scrub_may_clean = 1'b0;
       observe = 1'b1;
@@ -1592,21 +1648,29 @@ module lmt_tile_tb;
       csr_write(ADDR_CONTROL, 32'h1);
       check_registers("after counter clear");
 
-      // Scrub: the walk starts at row 0 and was stopped right after reset, so
-      // rows 3 to 5 are reached within ten intervals of 64 cycles.
-      scrubbed[0] = make_index(3, 1);
-      scrubbed[1] = make_index(4, 1);
-      scrubbed[2] = make_index(3, 6);
-      scrubbed[3] = make_index(4, 6);
-      broken      = make_index(5, 2);
+      // Scrub at interval 8: the walk starts at row 0 and was stopped right
+      // after reset. A read falls at the write of the interval and every 512
+      // cycles after it, so a stop SCRUB_RUN_CYCLES later, in the middle of an
+      // interval, leaves rows 0 to 9 read and row 10 not.
+      scrubbed[0]   = make_index(0, 1);
+      scrubbed[1]   = make_index(3, 1);
+      scrubbed[2]   = make_index(4, 1);
+      scrubbed[3]   = make_index(0, 6);
+      scrubbed[4]   = make_index(3, 6);
+      scrubbed[5]   = make_index(4, 6);
+      unscrubbed[0] = make_index(10, 1);
+      unscrubbed[1] = make_index(10, 6);
+      broken        = make_index(5, 2);
       foreach (scrubbed[k])
         plant_error(scrubbed[k], random_entry(), inject_one($urandom_range(0, 127)));
+      foreach (unscrubbed[k])
+        plant_error(unscrubbed[k], random_entry(), inject_one($urandom_range(0, 127)));
       plant_error(broken, random_entry(), inject_two(7, 8));
       wait_cycles(VISIBILITY);
       foreach (scrubbed[k])
         ecc_lookups(scrubbed[k], STATUS_CORRECTED, 1, "single error before the scrub");
-      csr_write(ADDR_SCRUB_INTERVAL, 32'h1);
-      wait_cycles(64 * 10);
+      csr_write(ADDR_SCRUB_INTERVAL, 32'h8);
+      wait_cycles(SCRUB_RUN_CYCLES);
       csr_write(ADDR_SCRUB_INTERVAL, 32'h0);
       foreach (scrubbed[k]) begin
         void'(table_model.update(int'(scrubbed[k]), 15'h7FFF, ecc_decode(table_model.latest(int'(scrubbed[k]))).entry,
@@ -1618,10 +1682,12 @@ module lmt_tile_tb;
       foreach (scrubbed[k])
         ecc_lookups(scrubbed[k], STATUS_CLEAN, 2, "read after the scrub write-back");
       ecc_lookups(broken, STATUS_UNCORRECTABLE, 1, "uncorrectable word after the scrub");
+      foreach (unscrubbed[k])
+        ecc_lookups(unscrubbed[k], STATUS_CORRECTED, 1, "row 10, beyond the tenth scrub read at interval 8");
 
       // Conflict-free traffic leaves no idle slot, so only overdue scrub
       // reads move the walks, one row in two intervals. The walks stand at
-      // row 13 at most.
+      // row 10.
       table_model.scrub_may_clean = 1'b1;
       for (int r = 13; r < 13 + OVERDUE_ROWS; r++)
         for (int sub = 0; sub < SUBBANKS; sub++)
@@ -1661,6 +1727,7 @@ module lmt_tile_tb;
 
     static task automatic test_scrub_hazard();
       int          subbanks [4];
+      int          overdue_subbanks [2];
       int          first_row [4];
       int          timed_row [4];
       longint      scrub_seen [4];
@@ -1684,7 +1751,8 @@ module lmt_tile_tb;
       watchdog_cycles = 30000;
       swept           = 0;
       start_up(1'b1);
-      subbanks = '{0, 3, 5, 6};
+      subbanks         = '{0, 3, 5, 6};
+      overdue_subbanks = '{3, 6};
 
       // single-bit errors in rows 0 to PLANTED_ROWS-1 of four sub-banks
       for (int r = 0; r < PLANTED_ROWS; r++)
@@ -1759,19 +1827,24 @@ module lmt_tile_tb;
       // following rows, with beat acceptance swept from 8 cycles before to 3
       // cycles after the clean lookup of the timed row, one interval on. A
       // partial update to the same row follows each beat, so that it waits
-      // in the queue behind a beat held by the scrub read.
+      // in the queue behind a beat held by the scrub read. The next
+      // HAZARD_STEPS rows get the same sweep with both beats sent to a row
+      // OTHER_ROW_OFFSET further on, which must not cancel the write-back.
       first_step = 1;
       while (scrub_seen[0] - 12 + 64 * first_step <= cycle + 4)
         first_step++;
       plan.delete();
-      for (int j = 0; j < 12; j++)
+      for (int j = 0; j < 2 * HAZARD_STEPS; j++)
         foreach (subbanks[k]) begin
           row = timed_row[k] + first_step + j;
           if (row < PLANTED_ROWS) begin
-            offset      = -8 + ((j + 3 * k) % 12);
+            offset      = -8 + ((j + 3 * k) % HAZARD_STEPS);
             step.target = scrub_seen[k] + 64 * (first_step + j) + offset;
-            step.beat   = make_beat(make_index(row, subbanks[k]), (k % 2 == 0) ? 15'h7FFF : random_partial_mask(),
+            if (j < HAZARD_STEPS)
+              step.beat = make_beat(make_index(row, subbanks[k]), (k % 2 == 0) ? 15'h7FFF : random_partial_mask(),
                                     random_entry(), -1);
+            else
+              step.beat = make_beat(make_index(row + OTHER_ROW_OFFSET, subbanks[k]), 15'h7FFF, random_entry(), -1);
             plan.push_back(step);
           end
         end
@@ -1784,14 +1857,28 @@ module lmt_tile_tb;
           swept++;
         end
       wait_updates();
-      $display("scrub hazard: %0d of 48 updates placed around a scrub read", swept);
-      if (swept < 48)
-        fail($sformatf("scrub hazard: only %0d of 48 updates could be placed around a scrub read", swept));
+      $display("scrub hazard: %0d of %0d updates placed around a scrub read", swept, 2 * HAZARD_STEPS * 4);
+      if (swept < 2 * HAZARD_STEPS * 4)
+        fail($sformatf("scrub hazard: only %0d of %0d updates could be placed around a scrub read",
+                       swept, 2 * HAZARD_STEPS * 4));
       wait_cycles(VISIBILITY + 64);
+      observe = 1'b1;
+      observations.delete();
       for (int r = 0; r < PLANTED_ROWS; r++)
         foreach (subbanks[k])
           lookup_index_direct((r + k) % CLIENTS, make_index(r, subbanks[k]));
       drain();
+      observe = 1'b0;
+
+      // rows whose scrub read met an update to another row only
+      foreach (observations[n])
+        foreach (subbanks[k]) begin
+          row = observations[n].index / SUBBANKS;
+          if (observations[n].index % SUBBANKS == subbanks[k] && row >= timed_row[k] + first_step + HAZARD_STEPS &&
+              row < timed_row[k] + first_step + 2 * HAZARD_STEPS && observations[n].status != STATUS_CLEAN)
+            fail($sformatf("sub-bank %0d row %0d: status %02h, scrub write-back cancelled by an update to row %0d",
+                           subbanks[k], row, observations[n].status, row + OTHER_ROW_OFFSET));
+        end
 
       // Bursts of four partial updates to one row, looked up every cycle by
       // one client, so that scrub reads in the sub-bank turn overdue. The
@@ -1837,6 +1924,60 @@ module lmt_tile_tb;
       if (rate < THROUGHPUT_TARGET)
         fail($sformatf("scrub interval 1: %.2f lookups per cycle, target at least %.1f", rate, THROUGHPUT_TARGET));
       drain();
+
+      // Overdue scrub reads against updates to other rows. After a core
+      // reset the walks stand at row 0, and with lookups in every cycle the
+      // read of row k is overdue and granted 64 + 128 k cycles after
+      // SCRUB_INTERVAL = 1 takes effect. Two beats, a full and a partial one
+      // to a row OTHER_ROW_OFFSET further on, are accepted around each read
+      // with a swept offset, so that the second lands in the update queue
+      // while the read holds the first. No write-back may be cancelled.
+      core_reset(RESET_CYCLES);
+      csr_write(ADDR_SCRUB_INTERVAL, 32'h0);
+      wait_ready();
+      for (int r = 0; r < OVERDUE_SWEEP; r++)
+        foreach (overdue_subbanks[k])
+          plant_error(make_index(r, overdue_subbanks[k]), random_entry(), inject_one($urandom_range(0, 127)));
+      gen_list.delete();
+      for (int i = 0; i < 32; i++)
+        foreach (overdue_subbanks[k])
+          gen_list.push_back(make_index($urandom_range(0, ROWS - 1), overdue_subbanks[k]));
+      gen_clients = 8'hFF;
+      gen_rate    = 100;
+      gen_mode    = GEN_LIST;
+      wait_cycles(50);
+      csr_write(ADDR_SCRUB_INTERVAL, 32'h1);
+      origin = cycle;
+
+      // The acknowledge trails the write by a crossing delay that the bench
+      // does not know, so the first beat is aimed at 4 cycles before the read
+      // with an offset running from 28 cycles early to 3 late, one per row.
+      for (int r = 0; r < OVERDUE_SWEEP; r++) begin
+        offset = r - 28;
+        wait_cycle(origin + 64 + 128 * r - 4 + offset - 1);
+        foreach (overdue_subbanks[k]) begin
+          index = make_index(r + OTHER_ROW_OFFSET, overdue_subbanks[k]);
+          upd_queue.push_back(make_beat(index, 15'h7FFF, random_entry(), -1));
+          upd_queue.push_back(make_beat(index, random_partial_mask(), random_entry(), -1));
+        end
+      end
+      wait_cycle(origin + 64 + 128 * OVERDUE_SWEEP + 64);
+      csr_write(ADDR_SCRUB_INTERVAL, 32'h0);
+      drain();
+      observe = 1'b1;
+      observations.delete();
+      for (int r = 0; r < OVERDUE_SWEEP; r++)
+        foreach (overdue_subbanks[k])
+          lookup_index_direct((r + k) % CLIENTS, make_index(r, overdue_subbanks[k]));
+      drain();
+      observe = 1'b0;
+      $display("overdue scrub sweep: %0d rows read back, %0d expected", observations.size(), 2 * OVERDUE_SWEEP);
+      if (observations.size() != 2 * OVERDUE_SWEEP)
+        fail($sformatf("overdue scrub sweep: %0d rows read back, expected %0d", observations.size(), 2 * OVERDUE_SWEEP));
+      foreach (observations[n])
+        if (observations[n].status != STATUS_CLEAN)
+          fail($sformatf("sub-bank %0d row %0d: status %02h after overdue scrub reads with updates to other rows",
+                         observations[n].index % SUBBANKS, observations[n].index / SUBBANKS, observations[n].status));
     endtask
 
     // ========================================================================
