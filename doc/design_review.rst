@@ -88,28 +88,30 @@ exist yet.
      - serious
      - Top band at least 72 um tall, derived at the keep-out column, confirmed by global routing before the
        outline is frozen.
-     - Global route of ``lmt_tile`` at its first placement (run record tile_place): 334 of 1,129 M6 tracks used at
-       x = 150 um, but the run overflows in the client strip, so the band is not yet confirmed. Planned: the same
-       report at RTL freeze.
+     - Global route of ``lmt_tile`` placed on the routed partitions (run record tile_routed): no overflow, and
+       1,212 guides across 4,706 tracks of M2, M4 and M6 at x = 150 um (26%), so 72 um is more than the band
+       needs. The outline for both revisions takes a 64 um band (``doc/plan.rst``, 6.6).
    * - R10
      - A client strip of 475 x 9 um holds 2,880 um² of cells, 67% before the usual 8 to 24% growth, against 58%.
      - serious
      - Strip height from the routed area at 58%, about 11 um. Tile re-derived to about 490 x 195 um.
-     - Floorplan check (``flow/check_floorplan.tcl``, utilization against 58%) on the placed ``lmt_client``.
-       Planned: the same check on the routed database.
+     - Floorplan check (``flow/check_floorplan.tcl``, utilization against 58%) on the placed ``lmt_client``, and
+       the target check (``flow/check_targets.tcl``) on the routed one: 62.4% on a strip of 475 x 11 um, so the
+       outline for both revisions takes 475 x 11.61 um (``doc/plan.rst``, 6.6).
    * - R11
      - At 0.16 um² a cell the stated columns and band give at most 48.6% utilization in the bank partition with the
        final netlist, against 54%.
      - minor
      - Column width and band height derived from the measured routed area at 54% at RTL freeze.
-     - Floorplan check (``flow/check_floorplan.tcl``) on the placed ``lmt_bank``. Planned: the same check on the
-       routed database with the final netlist.
+     - Floorplan check (``flow/check_floorplan.tcl``) on the placed ``lmt_bank``, and the target check on the
+       routed one: 56.8% with the base netlist on 116 x 112 um. Scaled to the final netlist, 54% needs
+       116 x 120.42 um (``doc/plan.rst``, 6.6). Planned: the check on the final revision.
    * - R12
      - The allocator loop is about 35 gate levels in one cycle, over 1 ns in LVT at the slow corner.
      - minor
      - Count flags registered so that few levels follow the pop. SLVT allowed in this block.
-     - Placed timing report of ``lmt_tile`` (run record tile_place): the allocator is not among the worst paths,
-       which are partition-pin paths on trial abstracts. Planned: the same report with the tile's clock tree.
+     - Timing report of ``lmt_tile`` after its clock tree (run record tile_routed): setup WNS +0.3 ps, and the
+       allocator is not among the worst paths. SLVT is 6.9% of the tile's cells after global-route repair.
    * - R13
      - In the final revision a reserved opcode with the count flag set would count a hit on entry ``key[11:0]``.
      - minor

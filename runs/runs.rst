@@ -5,10 +5,10 @@ Cutworm-LMT: Run Table
 1. Runs
 =======
 
-Every run that decided something is listed below, newest last. Timing is at the SS corner with 5% OCV and 30 ps
-setup uncertainty, with ideal clocks and placement parasitics, scan flip-flops swapped and chains stitched. No
-run has reached the clock tree, so hold repair and the FF corner have not run. Overflow and DRC stay empty until
-a run reaches global or detailed routing. Area is the placed standard-cell area (SRAMs excluded).
+Every run that decided something is listed below, newest last. Up to the placement rows, timing is at the SS
+corner with 5% OCV and 30 ps setup uncertainty, with ideal clocks and placement parasitics, scan flip-flops
+swapped and chains stitched. Overflow and DRC stay empty until a run reaches global or detailed routing. Area is
+the standard-cell area without SRAMs, taps, fill and decap.
 
 ======== =========== ============ ======== ========= ======== ========== ===== ========== =====================
 Level    Stage       Commit       WNS ps   TNS ps    Hold ps  Overflow   DRC   Area um2   Record
@@ -24,6 +24,17 @@ tile     placement   d4ac161      -411.5   -7,841.9  -229.2                    3
 tile     global rte  d4ac161                                  104,524                     tile_place
 tile     placement   caee774      -413.7   -7,634    -229.7                    n/a        tile_place
 tile     global rte  caee774                                  102,531                     tile_place
+bank     routed      00d86b6      -28.9    -1,118.3  +0.8     0          0     3,937      partitions_routed
+client   routed      00d86b6      +4.9     0         +0.5     0          0     2,963      partitions_routed
+bank     routed      00d86b6 +    +1.0     0         -0.2     0          0     3,950      partitions_routed
+client   routed      cde2be6      -14.0    -174.6    -2.5     0          0     2,965      partitions_routed
+bank     routed      landing      -0.2     -0.2      +2.9     0          0     4,100      partitions_routed
+client   routed      landing      -38.5    -1,089.5  -4.3     0          0     3,039      partitions_routed
+client   sign-off    landing      -38.5    -1,089.5  -1.9     0          0     3,039      partitions_routed
+tile     placement   landing      -112.6   -2,074.8  -190.8                    3,503      tile_routed
+tile     global rte  landing                                  0                           tile_routed
+tile     tree        landing      +0.3     0         -48.3                     3,715      tile_routed
+tile     route repr  landing      -20.8    -268.0    -38.7    0                3,779      tile_routed
 ======== =========== ============ ======== ========= ======== ========== ===== ========== =====================
 
 The bank row of 126b03c is the placement that ``make ci`` ran on a clean clone of that commit, whose bank RTL,
@@ -32,6 +43,12 @@ exactly with 8 threads.
 
 The tile rows of caee774 are its second floorplan. The tile netlist and the partition abstracts of that run are
 those of d4ac161.
+
+From the routed rows on, timing is at SS and FF together with propagated clocks, the routed partitions' final
+stage uses parasitics extracted with the kit's rules, and the sign-off row is sign-off's own. ``00d86b6 +`` is
+that commit with the RTL and pop-budget changes of cde2be6's parent, and ``landing`` is the commit that lands this
+pass, with the 12 ps hold margin and the tile's clock trunks. The bank row of ``landing`` is the build before the
+SRAM clock fix (runs/partitions_routed.rst); its rebuild had not been judged at landing.
 
 The commit named is the one whose RTL, constraints and flow the run used. The placement runs of d4ac161 ran on the
 flow scripts of that commit before a renamed variable and reworded comments, which change no command.

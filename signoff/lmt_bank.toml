@@ -103,3 +103,18 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after synthesis and chained by location after placement"
+
+# ----------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["rsp_data[123]", "rsp_data[124]", "rsp_data[125]", "rsp_data[126]", "rsp_data[127]",
+          "rsp_data[251]", "rsp_data[252]", "rsp_data[253]", "rsp_data[254]", "rsp_data[255]"]
+reason = "the five bits above the three status bits of each sub-bank's response are reserved and zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["req_count"]
+reason = "the base revision carries the lookup's count flag to the bank and ignores it there; the final revision counts hits from it"

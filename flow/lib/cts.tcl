@@ -30,6 +30,17 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# The hardened blocks' clock pins leave the net too, since the tree builder
+# would give them a macro tree with unbuffered wires across the tile and hold
+# the register tree back to match it. Each gets a trunk of its own later.
+set block_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $hardened_blocks} continue
+  set iterm [$inst findITerm clk]
+  dict set block_clock_pins [$inst getName] [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 
@@ -53,7 +64,27 @@ foreach net [$block getNets] {
       incr sinks
     }
   }
-  if {$driver ne "" && $sinks > 0 && [[$driver getMaster] getName] in $clock_buffers} {
+  if {$driver eq "" || $sinks == 0 || [[$driver getMaster] getName] ni $clock_buffers} continue
+
+  # The SRAMs take the free-running clock, so a leaf behind a clock gate is
+  # no candidate.
+  set gated 0
+  set up    [[$driver findITerm A] getNet]
+  for {set depth 0} {$depth < 64 && $up ne "NULL"} {incr depth} {
+    set source ""
+    foreach iterm [$up getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq ""} break
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      set gated 1
+      break
+    }
+    set up [[$source findITerm A] getNet]
+  }
+  if {!$gated} {
     lappend leaves $driver
   }
 }
@@ -147,7 +178,7 @@ proc mean_register_arrival {clock_port} {
 proc insert_delay_chain {source sinks count name} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $::clock_chain_cell]
-  lassign [[[lindex $sinks 0] getInst] getLocation] x y
+  lassign [box_center [[lindex $sinks 0] getBBox]] x y
   set net $source
   for {set index 0} {$index < $count} {incr index} {
     set cell [odb::dbInst_create $block $master ${name}_$index]
@@ -163,6 +194,66 @@ proc insert_delay_chain {source sinks count name} {
     $iterm disconnect
     $iterm connect $net
   }
+}
+
+# The blocks' clock comes along a common trunk from the clock port to the
+# middle of the band, where the register tree starts too, and from there each
+# block's pin has a branch of its own. Trunk and branches are chains of strong
+# buffers, evenly spaced along a path that runs along the band at the port's
+# height and then north or south.
+proc buffer_chain {source from to name} {
+  set block  [ord::get_db_block]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set across [expr {abs($x1 - $x0)}]
+  set length [expr {$across + abs($y1 - $y0)}]
+  set count  [expr {max(1, int(ceil($length / double([ord::microns_to_dbu $::clock_trunk_spacing_um]))))}]
+  set master [[ord::get_db] findMaster $::clock_trunk_buffer]
+  set net    $source
+  for {set index 0} {$index < $count} {incr index} {
+    set distance [expr {($index + 0.5) * $length / $count}]
+    if {$distance <= $across} {
+      set x [expr {int($x0 + ($x1 > $x0 ? 1 : -1) * $distance)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {int($y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across))}]
+    }
+    set cell [odb::dbInst_create $block $master clkbuf_${name}_$index]
+    set next [odb::dbNet_create $block clknet_${name}_$index]
+    $next setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $next
+    $cell setLocation [expr {max(0, $x)}] [expr {max(0, $y)}]
+    $cell setPlacementStatus PLACED
+    set net $next
+  }
+  puts [format "clock chain %s: %d buffers over %.1f um" $name $count [ord::dbu_to_microns $length]]
+  return $net
+}
+
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+if {[dict size $block_clock_pins] > 0} {
+  set source [lindex [dict get $block_clock_pins [lindex [dict keys $block_clock_pins] 0]] 1]
+  set port   [box_center [[$block findBTerm [$source getName]] getBBox]]
+  set middle [list [expr {[[$block getDieArea] xMax] / 2}] [lindex $port 1]]
+  set loads  [lmap iterm [$source getITerms] {set iterm}]
+  set trunk  [buffer_chain $source $port $middle trunk]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $trunk
+    [$iterm getInst] setLocation {*}$middle
+  }
+  dict for {name entry} $block_clock_pins {
+    set iterm [lindex $entry 0]
+    set pin   [box_center [$iterm getBBox]]
+    $iterm connect [buffer_chain $trunk $middle $pin branch_[string map {. _} $name]]
+  }
+  global_connect
+  detailed_placement
 }
 
 if {[llength $hardened_blocks] > 0} {
@@ -195,7 +286,7 @@ if {[llength $hardened_blocks] > 0} {
     foreach inst [$block getInsts] {
       if {![regexp {^(S?DFF|SDF)} [[$inst getMaster] getName]]} continue
       set nets [nets_to_root [$inst findITerm CLK]]
-      break
+      if {[[lindex $nets end] getName] eq "clk"} break
     }
     set split_net ""
     foreach net $nets {

@@ -10,9 +10,11 @@ set clock_root_buffer     BUFx12_ASAP7_75t_L
 set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_clock_pin        clk
 
-# Flat timing of the tile sees a few ps less hold inside a partition than
-# the partition alone, so hold is repaired to 6 ps beyond the uncertainty.
-set hold_margin_ps        6
+# Hold is repaired to 12 ps beyond the uncertainty: the routed partitions
+# lost up to 8 ps of hold from the global-route estimate to extraction, and
+# flat timing of the tile sees a few ps less inside a partition than the
+# partition alone.
+set hold_margin_ps        12
 
 # Gated branches further than the tolerance from the mean arrival are moved
 # toward it, a few passes.

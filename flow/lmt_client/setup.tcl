@@ -55,7 +55,7 @@ set scan_chains           {{clk 0} {clk 1} {clk 2} {clk 3}}
 
 set max_fanout              24
 set place_density         0.62
-set setup_margin_ps       0
+set setup_margin_ps       15
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -9,6 +9,11 @@ set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_
 set sram_clock_pin        clk
 set hold_margin_ps        6
 
+# Each partition's clock pin is reached by a trunk of strong buffers about
+# 60 um apart, from the clock port along the band.
+set clock_trunk_buffer    BUFx12_ASAP7_75t_L
+set clock_trunk_spacing_um 60
+
 # The top's registers wait for the partitions' own insertion delay behind a
 # chain of delay cells of about 55 ps each.
 set clock_chain_cell      HB4xp67_ASAP7_75t_L
