@@ -90,7 +90,7 @@ exist yet.
        outline is frozen.
      - Global route of ``lmt_tile`` placed on the routed partitions (run record tile_routed): no overflow, and
        1,212 guides across 4,706 tracks of M2, M4 and M6 at x = 150 um (26%), so 72 um is more than the band
-       needs. The outline for both revisions takes a 64 um band (``doc/plan.rst``, 6.6).
+       needs. The outline for both revisions takes a 61.8 um band (``doc/plan.rst``, 6.6).
    * - R10
      - A client strip of 475 x 9 um holds 2,880 um² of cells, 67% before the usual 8 to 24% growth, against 58%.
      - serious
@@ -104,8 +104,8 @@ exist yet.
      - minor
      - Column width and band height derived from the measured routed area at 54% at RTL freeze.
      - Floorplan check (``flow/check_floorplan.tcl``) on the placed ``lmt_bank``, and the target check on the
-       routed one: 56.8% with the base netlist on 116 x 112 um. Scaled to the final netlist, 54% needs
-       116 x 120.42 um (``doc/plan.rst``, 6.6). Planned: the check on the final revision.
+       routed one: 58.4% with the base netlist on 116 x 112 um. Scaled to the final netlist, 54% needs
+       116 x 122.58 um (``doc/plan.rst``, 6.6). Planned: the check on the final revision.
    * - R12
      - The allocator loop is about 35 gate levels in one cycle, over 1 ns in LVT at the slow corner.
      - minor

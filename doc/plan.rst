@@ -307,33 +307,33 @@ pins are on the west edge. The partitions route on M1 to M6 and the top on M1 to
 ------------------------------
 
 The outline is derived from the routed areas of the base revision and holds for both revisions, whose outline,
-pins and macro positions must be identical. The bank's routed cell area comes from the bank run with the 12 ps
-hold margin and the client's from the client run with 12 ps of hold and 15 ps of setup margin
+pins and macro positions must be identical. The bank's routed cell area comes from the bank run whose SRAMs hang
+on free-running leaves and the client's from the client run with 12 ps of hold and 15 ps of setup margin
 (``runs/partitions_routed.rst``). The top band comes from the tile's global route of its placed database
 (``runs/tile_routed.rst``). Cell area counts no tap, fill or decap cell.
 
 ========================================= ================= ==============================================
 Quantity                                  Value             Derivation
 ========================================= ================= ==============================================
-bank routed cell area, base               4,099.9 um²       24,321 cells
-bank cell area, final netlist             4,509.9 um²       x 22,000 / 20,000
-bank area for cells at 54%                8,351.7 um²       4,509.9 / 0.54
-bank partition area                       13,969.6 um²      8,351.7 + 4 x 16.72 x 84
-bank outline                              116 x 120.42 um   446 rows of 0.27 um, south band 36.4 um
+bank routed cell area, base               4,216.5 um²       25,915 cells
+bank cell area, final netlist             4,638.2 um²       x 22,000 / 20,000
+bank area for cells at 54%                8,589.2 um²       4,638.2 / 0.54
+bank partition area                       14,207.1 um²      8,589.2 + 4 x 16.72 x 84
+bank outline                              116 x 122.58 um   454 rows of 0.27 um, south band 38.6 um
 client routed cell area                   3,038.9 um²       20,612 cells, the same in both revisions
 client core at 58%                        5,239.5 um²       3,038.9 / 0.58
 client core height                        11.07 um          41 rows over 475 um
 client outline                            475 x 11.61 um    core plus one row at each edge
 guides across the keep-out column         1,212             M2 611, M4 402, M6 199 at x = 150 um
 tracks across the column, 73.3 um band    4,706             64.2 per um of band height
-top band                                  64 um             30% of its tracks at the column
-tile outline                              490 x 197 um      11.61 + 64 + 120.42 + 0.97 of margin, 2.49:1
+top band                                  61.8 um           about 3,970 tracks, 31% used at the column
+tile outline                              490 x 197 um      11.61 + 61.84 + 122.58 + 0.97 of margin, 2.49:1
 channels between banks                    6 um              bank pitch 122 um
 ========================================= ================= ==============================================
 
-The measured crossing needs far fewer tracks than the first estimate of 1,800 signals, so the band can give 9 um
-to the bank row and the tile keeps its 490 x 197 um. The proposed die areas are 13,969.6 um² for the bank
-partition (116 x 120.42 um), 5,514.8 um² for the client partition (475 x 11.61 um) and 96,530 um² for the tile.
+The measured crossing needs far fewer tracks than the first estimate of 1,800 signals, so the band can give
+11.5 um to the bank row and the tile keeps its 490 x 197 um. The proposed die areas are 14,219.3 um² for the bank
+partition (116 x 122.58 um), 5,514.8 um² for the client partition (475 x 11.61 um) and 96,530 um² for the tile.
 The base revision of this pass was routed on the first outline (116 x 112 um, 475 x 11 um, band 73.3 um).
 
 7. Power

@@ -69,6 +69,12 @@ sign-off run then found four seed pins on its west edge (M4) shorted to VSS::
 The M2 to M5 via stacks of the first M5 strap, 0.3 um from the west edge, lay under those pins. The strap now
 stands half a pitch in, at 2.7 um, in the client and the tile.
 
+The sign-off run of the rebuilt bank passed gate simulation, equivalence, structure, timing (setup +2.8 ps at SS,
+hold +6.0 ps at FF), routing, DRC, LVS and IR (0.38%). It fails only the slew limit on 9 data pins (at most
+323.5 ps against 320 ps) and on 4 clock pins at TT (60.6 ps against 60 ps), and has no run record yet. The
+client's whole run passed all but setup (-38.5 ps), hold at FF (-1.9 ps on 2 scan inputs), slew on 4 pins
+(389 ps) and the run record, with 0.39% of IR drop and 10.2 mW at TT.
+
 An ECO stage that repaired the routed database with extracted parasitics and routed the touched nets again was
 tried once on both partitions. Its detailed route reported 555,176 violations at 60% of the first pass, so the
 run was stopped and the stage taken out of the flow. The hold margin of the clock and route stages was raised
@@ -86,6 +92,7 @@ Level     Run                         WNS ps   TNS ps    Hold ps  Cells    Util.
 bank      00d86b6, first              -28.9    -1,118.3  +0.8     22,153   54.5%   3.6%    0
 bank      RTL and pop budget, 6 ps    +1.0     0         -0.2     22,266   54.7%   3.4%    0
 bank      12 ps hold margin           -0.2     -0.2      +2.9     24,321   56.8%   3.3%    0
+bank      SRAMs on ungated leaves     +2.8     0         +2.9     25,915   58.4%   3.2%    0
 client    00d86b6, first              +4.9     0         +0.5     19,632   60.8%   2.5%    0
 client    strap moved                 -14.0    -174.6    -2.5     19,610   60.8%   2.6%    0
 client    12 ps hold, 15 ps setup     -38.5    -1,089.5  -4.3     20,612   62.4%   2.6%    0

@@ -17,8 +17,8 @@ Change                         Report                                        Res
 request queue slot gate        ``u_gate.u_icg/ENA`` slack -28.9 ps: the gate  bank repaired to +1.7 ps at global
 enabled by registers alone     is clocked 140 ps early and its enable         route with the pop budget below
                                followed the client's request at 600 ps
-``clear_done`` registered at   ``clear_done`` output slack -37.0 ps at global met after the change
-the bank edge                  route, an AND of flags from both sub-banks
+``clear_done`` registered at   output slack -37.0 ps at global route, an     met after the change
+the bank edge                  AND of flags from both sub-banks
 ============================== ============================================= ====================================
 
 The pop's input budget at the bank moved from 300 to 250 ps, a constraint and not an RTL change, because the

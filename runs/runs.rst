@@ -35,6 +35,9 @@ tile     placement   landing      -112.6   -2,074.8  -190.8                    3
 tile     global rte  landing                                  0                           tile_routed
 tile     tree        landing      +0.3     0         -48.3                     3,715      tile_routed
 tile     route repr  landing      -20.8    -268.0    -38.7    0                3,779      tile_routed
+tile     routed      landing      -83.9    -248.6    -60.5    0          0     3,779      tile_routed
+bank     routed      landing      +2.8     0         +2.9     0          0     4,217      partitions_routed
+bank     sign-off    landing      +2.8     0         +6.0     0          0     4,217      partitions_routed
 ======== =========== ============ ======== ========= ======== ========== ===== ========== =====================
 
 The bank row of 126b03c is the placement that ``make ci`` ran on a clean clone of that commit, whose bank RTL,
@@ -47,8 +50,8 @@ those of d4ac161.
 From the routed rows on, timing is at SS and FF together with propagated clocks, the routed partitions' final
 stage uses parasitics extracted with the kit's rules, and the sign-off row is sign-off's own. ``00d86b6 +`` is
 that commit with the RTL and pop-budget changes of cde2be6's parent, and ``landing`` is the commit that lands this
-pass, with the 12 ps hold margin and the tile's clock trunks. The bank row of ``landing`` is the build before the
-SRAM clock fix (runs/partitions_routed.rst); its rebuild had not been judged at landing.
+pass, with the 12 ps hold margin and the tile's clock trunks. The first bank row of ``landing`` is the build before the
+SRAM clock fix (runs/partitions_routed.rst); the last two are its rebuild.
 
 The commit named is the one whose RTL, constraints and flow the run used. The placement runs of d4ac161 ran on the
 flow scripts of that commit before a renamed variable and reworded comments, which change no command.

@@ -70,3 +70,19 @@ name = "lmt_client"
 lef  = "build/lmt_client/views/lmt_client.lef"
 gds  = "build/lmt_client/views/lmt_client.gds"
 lib  = { slow = "build/lmt_client/views/lmt_client_SS.lib", typical = "build/lmt_client/views/lmt_client_TT.lib", fast = "build/lmt_client/views/lmt_client_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32-bit words, so the register port decodes address bits 15 to 2"
+
+[[allow]]
+what   = "unread_input"
+names  = ["upd_tdata[147]", "upd_tdata[148]", "upd_tdata[149]", "upd_tdata[150]", "upd_tdata[151]",
+          "upd_tdata[152]", "upd_tdata[153]", "upd_tdata[154]", "upd_tdata[155]", "upd_tdata[156]",
+          "upd_tdata[157]", "upd_tdata[158]", "upd_tdata[159]"]
+reason = "bits 159 to 147 of an update beat are ignored by the interface's definition"
