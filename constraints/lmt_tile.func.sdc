@@ -64,10 +64,21 @@ set_output_delay {*}$core_clock -min 0   [get_ports upd_tready]
 # partitions, which take scan_in at 600 ps and give scan_out at 750 ps. The
 # scan enable arrives 50 ps after the clock, because every partition wants
 # it by 400 ps and the tile crosses up to 500 um to reach them.
-set_input_delay  {*}$core_clock -max 250 [get_ports scan_in*]
-set_input_delay  {*}$core_clock -min 0   [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 200 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
+# Chains 0 to 22 run on clk and chain 23 on reg_clk.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay  {*}$core_clock -max 250 [get_ports $core_scan_in]
+set_input_delay  {*}$core_clock -min 0   [get_ports $core_scan_in]
+set_output_delay {*}$core_clock -max 200 [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -min 0   [get_ports $core_scan_out]
+set_input_delay  {*}$register_clock -max 250 [get_ports {scan_in[23]}]
+set_input_delay  {*}$register_clock -min 0   [get_ports {scan_in[23]}]
+set_output_delay {*}$register_clock -max 200 [get_ports {scan_out[23]}]
+set_output_delay {*}$register_clock -min 0   [get_ports {scan_out[23]}]
 set_input_delay  {*}$core_clock -max 50  [get_ports scan_en]
 set_input_delay  {*}$core_clock -min 0   [get_ports scan_en]
 

@@ -51,20 +51,28 @@ set register_clock [at_mean_arrival reg_clk]
 
 # Scan data and the functional ports share the tester's 40% budget on the
 # slow shift clocks. The register port stays on reg_clk.
-set core_inputs [get_ports {lk_req_valid* lk_req_key* lk_req_tag* lk_req_op* lk_req_count*
-                            upd_tvalid upd_tdata* scan_in*}]
+# Chains 0 to 22 shift on clk and chain 23 on reg_clk.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+
+set core_inputs [get_ports [concat {lk_req_valid* lk_req_key* lk_req_tag* lk_req_op* lk_req_count*
+                                    upd_tvalid upd_tdata*} $core_scan_in]]
 set_input_delay  {*}$core_clock -max 4000 $core_inputs
 set_input_delay  {*}$core_clock -min 0    $core_inputs
 
-set core_outputs [get_ports {lk_req_ready* lk_rsp_valid* lk_rsp_tag* lk_rsp_data* upd_tready scan_out*}]
+set core_outputs [get_ports [concat {lk_req_ready* lk_rsp_valid* lk_rsp_tag* lk_rsp_data* upd_tready} $core_scan_out]]
 set_output_delay {*}$core_clock -max 4000 $core_outputs
 set_output_delay {*}$core_clock -min 0    $core_outputs
 
-set register_inputs [get_ports {csr_req csr_we csr_addr* csr_wdata*}]
+set register_inputs [get_ports {csr_req csr_we csr_addr* csr_wdata* scan_in[23]}]
 set_input_delay  {*}$register_clock -max 4000 $register_inputs
 set_input_delay  {*}$register_clock -min 0    $register_inputs
 
-set register_outputs [get_ports {csr_ack csr_rdata*}]
+set register_outputs [get_ports {csr_ack csr_rdata* scan_out[23]}]
 set_output_delay {*}$register_clock -max 4000 $register_outputs
 set_output_delay {*}$register_clock -min 0    $register_outputs
 

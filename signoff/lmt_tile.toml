@@ -86,3 +86,47 @@ names  = ["upd_tdata[147]", "upd_tdata[148]", "upd_tdata[149]", "upd_tdata[150]"
           "upd_tdata[152]", "upd_tdata[153]", "upd_tdata[154]", "upd_tdata[155]", "upd_tdata[156]",
           "upd_tdata[157]", "upd_tdata[158]", "upd_tdata[159]"]
 reason = "bits 159 to 147 of an update beat are ignored by the interface's definition"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.acknowledge", "u_regs.request"]
+reason = "the register transfer's request and acknowledge levels, each into an lmt_sync of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_reset.u_stage1", "u_reg_reset.u_stage2"]
+reason = "an outside pin, asynchronous by the specification, into the register clock's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.u_stage1", "u_core_reset.u_stage2", "u_reg_reset.u_stage1", "u_reg_reset.u_stage2"]
+reason = "an outside pin, asynchronous by the specification, into both reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reg_reset.u_stage2"]
+reason = "the register port's reset, brought into the core half of the crossing through an lmt_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hold_we", "u_regs.hold_addr", "u_regs.hold_wdata"]
+reason = "held on reg_clk from the request until the acknowledge, and captured on clk only after the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.read_data"]
+to     = ["csr_rdata"]
+reason = "the core's read data register is loaded before the acknowledge level rises and held until the request falls, so the requester samples csr_rdata only after csr_ack, which leaves through the acknowledge synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_bank*.rsp_data[123]", "u_bank*.rsp_data[124]", "u_bank*.rsp_data[125]", "u_bank*.rsp_data[126]",
+          "u_bank*.rsp_data[127]", "u_bank*.rsp_data[251]", "u_bank*.rsp_data[252]", "u_bank*.rsp_data[253]",
+          "u_bank*.rsp_data[254]", "u_bank*.rsp_data[255]"]
+reason = "reserved response bits, constant zero in the bank, so its timing view gives them no clock"
