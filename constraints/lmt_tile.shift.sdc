@@ -84,6 +84,7 @@ set_output_delay {*}$register_clock -min 0    $register_outputs
 # keeps the assertion within one shift cycle of the pin, and hold has no
 # meaning for a signal that no clock launches.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# No clock launches the resets, so they have no hold check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # ----------------------------------------------------------------------------
@@ -97,6 +98,9 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # handshake gives it, and hold is not checked between unrelated clocks. The
 # shift clocks keep the functional bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# The same bound holds from clk back to reg_clk.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Hold between the unrelated clocks is not checked.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# Nor from clk to reg_clk, for the same reason.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
