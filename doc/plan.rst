@@ -334,7 +334,10 @@ channels between banks                    6 um              bank pitch 122 um
 The measured crossing needs far fewer tracks than the first estimate of 1,800 signals, so the band can give
 11.5 um to the bank row and the tile keeps its 490 x 197 um. The proposed die areas are 14,219.3 um² for the bank
 partition (116 x 122.58 um), 5,514.8 um² for the client partition (475 x 11.61 um) and 96,530 um² for the tile.
-The base revision of this pass was routed on the first outline (116 x 112 um, 475 x 11 um, band 73.3 um).
+The base revision of this pass was routed on the first outline (116 x 112 um, 475 x 11 um, band 73.3 um). Its
+sign-off asks for a wire and a buffer of the tile's own on every lookup port, which the abutted client strip
+leaves no room for, so the strip moves about 2 um north of the south edge, for one row of port buffers, and the
+band gives up the same.
 
 7. Power
 ========

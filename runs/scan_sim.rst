@@ -71,6 +71,13 @@ Icarus, table models, tile after CTS             9            419
 The last two runs shared the machine with routing and mutant runs of the flow, so their times are not a fair
 comparison with the run before them.
 
+``make scan-sim`` on the routed netlists of all three levels (``build/lmt_tile/final.v`` of the routed tile,
+with the bank rebuilt after the SRAM clock fix) ended with::
+
+  shifted 2882 cycles, 0 of 24 chains failed
+  SCAN PASS
+  scan-sim: ran in 663 s
+
 4. Rejected Netlists
 ====================
 
@@ -88,6 +95,5 @@ comparison with the run before them.
 5. Not Run
 ==========
 
-The tile's routed netlist did not exist, so the check has not yet run on ``build/lmt_tile/final.v``. The
-simulation has no delays, so it shows that every chain is connected, enabled and clocked, not that shift meets
+The simulation has no delays, so it shows that every chain is connected, enabled and clocked, not that shift meets
 hold. Shift timing is left to the sign-off timing of the ``shift`` mode.

@@ -92,3 +92,45 @@ balanced.
 After the tree, setup repair reached +0.3 ps. Hold repair found 1,133 endpoints and stopped at -48.3 ps after 171
 buffers (``RSZ-0064``). At global route the repaired setup WNS is -20.8 ps (scan inputs of register-clock
 flip-flops) and hold -38.7 ps, with no overflow.
+
+5. Routing and Sign-off
+=======================
+
+Detailed routing ended with no violation, and the final stage's extraction gave setup -83.9 ps and hold -60.5 ps.
+The whole sign-off run of the tile (``signoff run signoff/lmt_tile.toml``) and a second run of its structure,
+crossings and timing after the constraint fixes below gave the figures that follow. The partitions' views and GDS
+in both runs are those of the bank after its SRAM clock fix and of the client run with 12 ps of hold margin.
+The tile's placement, tree and route used the bank's views from before that fix (same abstract, mean insertion
+264.4 against 264.5 ps).
+
+========================= =================================== ==============================================
+Check                     Result                              Cause
+========================= =================================== ==============================================
+equivalence, gate         pass                                 
+simulation, RTL, LVS,
+routing, grid, mutants
+structure, crossings      pass after the fixes                two address and 13 update bits unread by
+                                                              definition, crossing entries for the register
+                                                              transfer, the resets and constant bank bits
+exceptions                pass after the fixes                each exception now has its own reason
+setup, SS                 -83.9 ps, 13 endpoints              ``u_bank3/err_uncorrectable`` into the
+                                                              last-uncorrectable index, about 480 um
+setup, shift              +770 ps                             chain 23 now timed on ``reg_clk``; it missed
+                                                              by 3.7 ns against ``clk`` before
+hold, SS / FF             -60.8 ps / -40.1 ps, 560 to 666     lookup inputs into ``u_client``, whose branch
+                          endpoints                           carries delay cells balanced at SS only
+parasitics, electrical    1,688 ``lk_*`` nets without         each tile pin lies on the client's pin, with
+                          parasitics or a port buffer         no wire and no buffer between
+slew                      185 pins over 320 ps at SS,         nets between partitions that repair left long
+                          worst 477 ps
+clocks                    213 ps of clock-pin slew at TT on   long leaf wires of the top's tree; port
+                          199 pins, port skew 59.5 ps at FF   registers up to 59.5 ps from the mean
+IR drop                   VSS 15.63%, VDD 3.56%, against 2%   VSS worst at the band's top row under the
+                                                              banks, not diagnosed
+DRC, antenna              not finished at landing
+========================= =================================== ==============================================
+
+Clock insertion at the tile is 623 ps at SS and register skew 92 ps. The lookup nets were abutted to keep them
+off the band, which the global route rewarded with no overflow, but sign-off wants a wire and a buffer of the
+tile's own on every port. The next outline therefore needs a gap between the client strip and the south edge
+that holds one row of port buffers.
