@@ -106,7 +106,7 @@ The tile's placement, tree and route used the bank's views from before that fix 
 ========================= =================================== ==============================================
 Check                     Result                              Cause
 ========================= =================================== ==============================================
-equivalence, gate         pass                                 
+equivalence, gate         pass
 simulation, RTL, LVS,
 routing, grid, mutants
 structure, crossings      pass after the fixes                two address and 13 update bits unread by
@@ -127,7 +127,7 @@ clocks                    213 ps of clock-pin slew at TT on   long leaf wires of
                           199 pins, port skew 59.5 ps at FF   registers up to 59.5 ps from the mean
 IR drop                   VSS 15.63%, VDD 3.56%, against 2%   VSS worst at the band's top row under the
                                                               banks, not diagnosed
-DRC, antenna              not finished at landing
+DRC                       pass (2,379 s)                      the kit's deck; ASAP7 has no antenna rules
 ========================= =================================== ==============================================
 
 Clock insertion at the tile is 623 ps at SS and register skew 92 ps. The lookup nets were abutted to keep them
