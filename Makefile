@@ -295,10 +295,109 @@ ci: ci-bench lmt_bank-place lmt_bank-check check-fails ci-early xcheck
 SIGNOFF_JOBS   := 8
 
 .PHONY: signoff handoff
+# The project's own scripts follow: flat timing, scan shift and the targets
+# that the command does not measure. Every step runs even when an earlier one
+# fails, and the target fails if any of them did.
 signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/views/$(level).lef)
-	signoff run signoff/lmt_bank.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/lmt_client.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/lmt_tile.toml -j $(SIGNOFF_JOBS)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory flat-sta || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: at least one level or script failed"; fi; \
+	exit $$status
+
+# Flat timing of a level with its partitions' netlists and parasitics, one
+# session for each mode and corner. FLAT_SOURCE=signoff reads the layout and
+# parasitics of the last sign-off run of every level instead of the flow's
+# final files. The inputs are read where they are and never rebuilt.
+FLAT_LEVEL     ?= lmt_tile
+FLAT_SOURCE    ?= flow
+FLAT_INPUTS    ?= build
+FLAT_MODES     ?= func shift
+FLAT_CORNERS   ?= SS TT FF
+FLAT_OUT       ?= build/flat_sta
+FLAT_THREADS   := 4
+STA            := sta -no_init -no_splash -exit
+
+# Drivers of a loaded net that may lack parasitics
+FLAT_UNANNOTATED_LIMIT ?= 0
+
+# The kit's clock gates pass the falling edge under a condition on ENA and
+# SE, which OpenSTA takes as false when shift holds the scan enable, so that
+# no clock leaves a gate. The flat run reads sequential views without it.
+FLAT_KIT       := $(FLAT_OUT)/kit
+FLAT_SEQ_LIBS  := $(patsubst build/kit/%,$(FLAT_KIT)/%,$(filter build/kit/asap7sc7p5t_SEQ_%,$(KIT_LIBS)))
+
+$(FLAT_KIT)/%.lib: build/kit/%.lib
+	@mkdir -p $(@D)
+	awk '/timing_type : combinational_fall;/ { fall = NR } \
+	  !(fall == NR - 1 && /when : "\(ENA\) \+ \(!ENA \* SE\)";/)' $< > $@
+
+flat_sta_env = FLAT_LEVEL=$(FLAT_LEVEL) FLAT_SOURCE=$(FLAT_SOURCE) FLAT_INPUTS=$(FLAT_INPUTS) \
+  FLAT_OUT=$(FLAT_OUT) FLAT_KIT=$(FLAT_KIT) FLAT_THREADS=$(FLAT_THREADS) \
+  FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT)
+
+flat_sta_header = printf '%-10s %-5s %-6s %9s %12s %6s %9s %9s %12s %6s %9s %6s %7s %s\n' \
+  level mode corner setup setup_tns ends crossing hold hold_tns ends crossing unann seconds verdict
+
+.PHONY: flat-sta flat-sta-fails
+flat-sta: $(FLAT_SEQ_LIBS) | $(KIT_LIBS)
+	@mkdir -p $(FLAT_OUT)/$(FLAT_LEVEL)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    session=$(FLAT_OUT)/$(FLAT_LEVEL)/$${mode}_$$corner; \
+	    rm -rf $$session; \
+	    echo "flat timing of $(FLAT_LEVEL), $$mode at $$corner"; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(flat_sta_env) timeout 3600 $(STA) flow/flat_sta.tcl \
+	      > $$session.log 2>&1; \
+	    code=$$?; \
+	    grep -h "^FLAT STA FAIL" $$session.log; \
+	    if [ $$code -ne 0 ] || ! grep -q "^FLAT STA PASS" $$session.log; then \
+	      status=1; \
+	      grep -q "^FLAT STA FAIL" $$session.log || echo "FLAT STA FAIL: $$mode $$corner: sta exited $$code, see $$session.log"; \
+	    fi; \
+	    [ -f $$session/summary.txt ] || \
+	      printf '%-10s %-5s %-6s %s\n' $(FLAT_LEVEL) $$mode $$corner "no figures, FAIL" > $$session.summary; \
+	  done; \
+	done; \
+	{ echo "flat timing of $(FLAT_LEVEL) from the $(FLAT_SOURCE) files under $(FLAT_INPUTS)"; \
+	  echo "worst slack, total negative slack and crossing slack in ps, ends with negative slack"; \
+	  $(flat_sta_header); \
+	  for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	      cat $(FLAT_OUT)/$(FLAT_LEVEL)/$${mode}_$$corner/summary.txt $(FLAT_OUT)/$(FLAT_LEVEL)/$${mode}_$$corner.summary \
+	        2>/dev/null; \
+	      rm -f $(FLAT_OUT)/$(FLAT_LEVEL)/$${mode}_$$corner.summary; \
+	    done; \
+	  done; } | tee $(FLAT_OUT)/$(FLAT_LEVEL)/summary.txt; \
+	exit $$status
+
+# Every case spoils one input of a single session, which must fail on
+# exactly that fault.
+FLAT_CASE_MODE   ?= func
+FLAT_CASE_CORNER ?= SS
+
+# $(1): case, $(2): start of the fault that the case must raise
+define flat_sta_case
+	@mkdir -p $(FLAT_OUT)/cases
+	@FLAT_MODE=$(FLAT_CASE_MODE) FLAT_CORNER=$(FLAT_CASE_CORNER) $(flat_sta_env) FLAT_OUT=$(FLAT_OUT)/cases/$(1) \
+	  FLAT_CASE=tests/cases/$(1).tcl timeout 3600 $(STA) flow/flat_sta.tcl > $(FLAT_OUT)/cases/$(1).log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then echo "$(1): flat timing passed a bad input"; exit 1; fi; \
+	if ! grep -q "^FLAT STA FAIL: $(2)" $(FLAT_OUT)/cases/$(1).log; then \
+	  echo "$(1): flat timing failed without the fault '$(2)'"; exit 1; fi; \
+	echo "$(1): rejected as expected: `grep -m1 '^FLAT STA FAIL' $(FLAT_OUT)/cases/$(1).log`"
+endef
+
+flat-sta-fails: $(FLAT_SEQ_LIBS) | $(KIT_LIBS)
+	$(call flat_sta_case,flat_sta_missing_spef,no parasitics are listed for )
+	$(call flat_sta_case,flat_sta_lost_net,1 drivers unannotated)
+	$(call flat_sta_case,flat_sta_cut_net,.* does not match the netlist: )
+	$(call flat_sta_case,flat_sta_wide_uncertainty,setup slack )
 
 # GDS, abstract, Liberty at three corners, netlist, parasitics and the
 # functional constraints of each level, gathered for chip integration.
