@@ -51,7 +51,8 @@ module lmt_client
   end
 
   // Seed folds are registered at the partition edge to give the top's long
-  // route a full cycle. A seed write takes effect one cycle later.
+  // route a full cycle, and again in each port. A seed write takes effect two
+  // cycles later.
   always_ff @(posedge clk) begin
     if (!rst_n_local) begin
       seed_fold_local <= '0;

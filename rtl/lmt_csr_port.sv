@@ -5,6 +5,7 @@
 module lmt_csr_port (
   input  logic        reg_clk,
   input  logic        rst_n,
+  input  logic        requester_rst_n,
   input  logic        scan_en,
 
   // register port
@@ -30,6 +31,8 @@ module lmt_csr_port (
   logic idle;
   logic start;
   logic finish;
+  logic armed;
+  logic requester_reset_seen;
   logic hold_clk;
 
   // reset distribution
@@ -48,11 +51,25 @@ module lmt_csr_port (
     .q     (acknowledged)
   );
 
+  // A request still high when a register reset starts may already have been
+  // applied, so after the reset it is taken only once csr_req has been seen
+  // low. The flag is sampled at the first edge of the reset only, because the
+  // synchronized reset ends two edges after the requester's own, which may
+  // raise a new request at once. A core reset alone leaves the flag alone.
+  always_ff @(posedge reg_clk) begin
+    requester_reset_seen <= !requester_rst_n;
+    if (!requester_rst_n && !requester_reset_seen) begin
+      armed <= !csr_req;
+    end else begin
+      armed <= armed || !csr_req;
+    end
+  end
+
   // A new transfer starts only once the previous acknowledge has fallen. The
   // raw reset input gates the start, so that no transfer begins at the edge
   // where either reset takes effect.
   assign idle   = !request && !acknowledged && !ack_pulse;
-  assign start  = csr_req && idle && rst_n;
+  assign start  = csr_req && idle && rst_n && armed;
   assign finish = request && acknowledged;
 
   always_ff @(posedge reg_clk) begin

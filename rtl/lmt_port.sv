@@ -51,6 +51,7 @@ module lmt_port
   logic                  head_count;
 
   logic [SEED_W-1:0]     key_fold;
+  logic [4*SEED_W-1:0]   seed_fold_port;
   logic [SEED_W-1:0]     region_seed;
   logic                  hashed;
   logic                  reserved;
@@ -94,8 +95,20 @@ module lmt_port
     .fold (key_fold)
   );
 
+  // Every port holds its own copy of the seed folds, so that no register
+  // drives all eight ports along the strip. The copies are equal, and keep
+  // stops synthesis from merging them into one.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seed_fold_port <= '0;
+    end else begin
+      seed_fold_port <= seed_fold;
+    end
+  end
+
   // opcode decode
-  assign region_seed = seed_fold[head_op[1:0]*SEED_W +: SEED_W];
+  assign region_seed = seed_fold_port[head_op[1:0]*SEED_W +: SEED_W];
   assign hashed      = !head_op[2];
   assign reserved    = head_op[2] && (head_op[1:0] != 2'd0);
 

@@ -9,6 +9,7 @@ module lmt_regs
   input  logic                         rst_n,
   input  logic                         reg_clk,
   input  logic                         reg_rst_n,
+  input  logic                         requester_rst_n,
   input  logic                         scan_en,
 
   // register port, on reg_clk
@@ -41,21 +42,22 @@ module lmt_regs
   logic [31:0] read_data;
 
   lmt_csr_port u_port (
-    .reg_clk     (reg_clk),
-    .rst_n       (reg_rst_n),
-    .scan_en     (scan_en),
-    .csr_req     (csr_req),
-    .csr_we      (csr_we),
-    .csr_addr    (csr_addr),
-    .csr_wdata   (csr_wdata),
-    .csr_ack     (csr_ack),
-    .csr_rdata   (csr_rdata),
-    .request     (request),
-    .hold_we     (hold_we),
-    .hold_addr   (hold_addr),
-    .hold_wdata  (hold_wdata),
-    .acknowledge (acknowledge),
-    .read_data   (read_data)
+    .reg_clk         (reg_clk),
+    .rst_n           (reg_rst_n),
+    .requester_rst_n (requester_rst_n),
+    .scan_en         (scan_en),
+    .csr_req         (csr_req),
+    .csr_we          (csr_we),
+    .csr_addr        (csr_addr),
+    .csr_wdata       (csr_wdata),
+    .csr_ack         (csr_ack),
+    .csr_rdata       (csr_rdata),
+    .request         (request),
+    .hold_we         (hold_we),
+    .hold_addr       (hold_addr),
+    .hold_wdata      (hold_wdata),
+    .acknowledge     (acknowledge),
+    .read_data       (read_data)
   );
 
   lmt_csr_file u_file (

@@ -44,6 +44,7 @@ module lmt_tile
 
   logic                            core_rst_n;
   logic                            port_rst_n;
+  logic                            requester_rst_n;
   logic                            rst_n_local;
   logic                            table_ready;
 
@@ -73,6 +74,9 @@ module lmt_tile
   logic [SUBBANKS-1:0]             err_corrected;
   logic [SUBBANKS-1:0]             err_uncorrectable;
   logic [SUBBANKS*ROW_W-1:0]       err_row;
+  logic [SUBBANKS-1:0]             err_corrected_q;
+  logic [SUBBANKS-1:0]             err_uncorrectable_q;
+  logic [SUBBANKS*ROW_W-1:0]       err_row_q;
   logic [BANKS-1:0]                clear_done;
   logic [15:0]                     scrub_interval;
 
@@ -109,6 +113,13 @@ module lmt_tile
     .rst_n_out (port_rst_n)
   );
 
+  // The register reset alone, for the requester's side of the port.
+  lmt_reset_sync u_requester_reset (
+    .clk       (reg_clk),
+    .rst_n_in  (reg_rst_n),
+    .rst_n_out (requester_rst_n)
+  );
+
   // reset distribution
   always_ff @(posedge clk) begin
     rst_n_local <= core_rst_n;
@@ -120,6 +131,20 @@ module lmt_tile
       table_ready <= 1'b0;
     end else begin
       table_ready <= &clear_done;
+    end
+  end
+
+  // The east bank lies about 480 um from the register block, so the banks'
+  // error reports are registered once in the band on the way.
+  always_ff @(posedge clk) begin
+    if (!rst_n_local) begin
+      err_corrected_q     <= '0;
+      err_uncorrectable_q <= '0;
+      err_row_q           <= '0;
+    end else begin
+      err_corrected_q     <= err_corrected;
+      err_uncorrectable_q <= err_uncorrectable;
+      err_row_q           <= err_row;
     end
   end
 
@@ -369,6 +394,7 @@ module lmt_tile
     .rst_n             (core_rst_n),
     .reg_clk           (reg_clk),
     .reg_rst_n         (port_rst_n),
+    .requester_rst_n   (requester_rst_n),
     .scan_en           (scan_en),
     .csr_req           (csr_req),
     .csr_we            (csr_we),
@@ -382,9 +408,9 @@ module lmt_tile
     .inject_wdata      (inject_wdata),
     .inject            (inject),
     .table_ready       (table_ready),
-    .err_corrected     (err_corrected),
-    .err_uncorrectable (err_uncorrectable),
-    .err_row           (err_row)
+    .err_corrected     (err_corrected_q),
+    .err_uncorrectable (err_uncorrectable_q),
+    .err_row           (err_row_q)
   );
 
   // Top-level chains are stitched after synthesis.

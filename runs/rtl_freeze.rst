@@ -24,6 +24,23 @@ the bank edge                  AND of flags from both sub-banks
 The pop's input budget at the bank moved from 300 to 250 ps, a constraint and not an RTL change, because the
 allocator's pop register in the top band is at most about 150 um from any bank.
 
+Three changes followed the freeze, each for the reason given in the table below.
+
+============================== ============================================= ====================================
+Change                         Reason                                        Effect at the ports
+============================== ============================================= ====================================
+error events registered once   routed tile setup -83.9 ps (flat -115.1 ps):  counters and LAST_UNCORRECTABLE
+in the band (``lmt_tile``)     ``u_bank3/err_uncorrectable`` to the register  change one cycle later
+                               block, about 480 um in one cycle
+seed folds copied into each    client setup -38.5 ps: synthesis merged the   a SEED write takes effect one
+port (``lmt_port``, kept from  equal seed registers into one, in port 0,      cycle later, still long before
+merging)                       which fed all eight ports along the strip      its acknowledge
+register port takes a request  second review of the plan, case 3: a write    a request held through a register
+only after ``csr_req`` was     cut by a register reset was executed again     reset is not accepted until
+seen low after a register      when ``csr_req`` stayed high through it        ``csr_req`` falls (interface 9.2)
+reset (``lmt_csr_port``)
+============================== ============================================= ====================================
+
 2. Verification at the Freeze
 =============================
 

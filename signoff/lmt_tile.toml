@@ -99,8 +99,8 @@ reason = "the register transfer's request and acknowledge levels, each into an l
 [[crossing]]
 scheme = "reset"
 from   = ["reg_rst_n"]
-to     = ["u_reg_reset.u_stage1", "u_reg_reset.u_stage2"]
-reason = "an outside pin, asynchronous by the specification, into the register clock's reset synchronizer"
+to     = ["u_reg_reset.u_stage1", "u_reg_reset.u_stage2", "u_requester_reset.u_stage1", "u_requester_reset.u_stage2"]
+reason = "an outside pin, asynchronous by the specification, into the register clock's two reset synchronizers"
 
 [[crossing]]
 scheme = "reset"

@@ -283,6 +283,18 @@ package lmt_ref_model;
       return -1;
     endfunction
 
+    // Same as match, but for a clean version read back with one code word
+    // bit inverted by an injection that the bench cannot tie to one beat
+    function int match_flipped(int index, longint accepted, response_t seen);
+      response_t candidate;
+      for (int v = floor_version(index, accepted); v < history[index].size(); v++) begin
+        candidate = ecc_decode(history[index][v].word);
+        if (candidate.status == STATUS_CLEAN && seen == {STATUS_CORRECTED, candidate.entry})
+          return v;
+      end
+      return -1;
+    endfunction
+
   endclass
 
   // ==========================================================================

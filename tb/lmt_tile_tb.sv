@@ -42,6 +42,10 @@ module lmt_tile_tb;
   localparam int  SATURATE_ROUNDS    = 16400;
   localparam int  SATURATE_BATCH     = 2050;
   localparam int  BURSTS             = 8;
+  localparam int  INJECT_ROW         = 470;
+  localparam int  INJECT_ROWS        = 32;
+  localparam int  INJECT_GAP         = 8;
+  localparam int  INJECT_TAIL        = 96;
   localparam int  MAX_ERRORS         = 20;
 
   // ==========================================================================
@@ -209,6 +213,11 @@ module lmt_tile_tb;
   int           late_probes;
   int           timed_probes;
 
+  // Set while a cut INJECT write may or may not have taken effect. The model
+  // then writes clean words, and a lookup may also return one with a single
+  // corrected bit.
+  bit           inject_untracked;
+
   initial begin
     for (int c = 0; c < CLIENTS; c++) begin
       for (int t = 0; t < TAGS; t++)
@@ -218,6 +227,7 @@ module lmt_tile_tb;
     end
     late_probes         = 0;
     timed_probes        = 0;
+    inject_untracked    = 1'b0;
     observe             = 1'b0;
     pending_lookups     = 0;
     accepted_lookups    = 0;
@@ -282,6 +292,8 @@ module lmt_tile_tb;
                        c, tag, request.op, seen.status, seen.entry));
     end else begin
       version = table_model.match(request.index, request.accepted, seen);
+      if (version < 0 && inject_untracked)
+        version = table_model.match_flipped(request.index, request.accepted, seen);
       if (version < 0) begin
         expected = table_model.expected(request.index, request.accepted);
         fail($sformatf("client %0d tag %0d op %0d index %03h accepted at %0d: status %02h entry %030h, expected status %02h entry %030h (or a later version, %0d kept)",
@@ -605,7 +617,8 @@ module lmt_tile_tb;
       return;
     end
     last_update_cycle = cycle;
-    read_status = table_model.update(int'(index), mask, upd_tdata[119:0], regs.inject, cycle);
+    read_status = table_model.update(int'(index), mask, upd_tdata[119:0], inject_untracked ? 16'h0 : regs.inject,
+                                     cycle);
     regs.inject = '0;
     if (read_status != STATUS_CLEAN)
       regs.count(read_status, int'(index));
@@ -656,48 +669,64 @@ module lmt_tile_tb;
     logic [15:0] address;
     logic [31:0] data;
     int          ticket;
-    bit          in_reset;
   } csr_op_t;
 
   csr_op_t     csr_queue [$];
   csr_op_t     csr_current;
+  logic        csr_req_raised;
+  logic        csr_req_cut;
   bit          csr_busy;
   bit          csr_back_to_back;
-  bit          csr_present_in_reset;
+  bit          csr_hold_in_reset;
+  bit          csr_drop_held;
+  int          csr_held_ticket;
   int          csr_tickets;
   int          csr_finished;
+  longint      csr_acks;
   logic [31:0] csr_result [int];
   bit          csr_dropped [int];
 
   initial begin
-    csr_busy             = 1'b0;
-    csr_back_to_back     = 1'b0;
-    csr_present_in_reset = 1'b0;
-    csr_tickets          = 0;
-    csr_finished         = 0;
-    csr_current.ticket   = -1;
-    csr_req   = 1'b0;
-    csr_we    = 1'b0;
-    csr_addr  = '0;
-    csr_wdata = '0;
-    scan_en   = 1'b0;
-    scan_in   = '0;
+    csr_busy           = 1'b0;
+    csr_back_to_back   = 1'b0;
+    csr_hold_in_reset  = 1'b0;
+    csr_drop_held      = 1'b0;
+    csr_held_ticket    = -1;
+    csr_tickets        = 0;
+    csr_finished       = 0;
+    csr_acks           = 0;
+    csr_current.ticket = -1;
+    csr_req_raised     = 1'b0;
+    csr_req_cut        = 1'b0;
+    csr_we             = 1'b0;
+    csr_addr           = '0;
+    csr_wdata          = '0;
+    scan_en            = 1'b0;
+    scan_in            = '0;
   end
 
   always @(posedge reg_clk) begin : register_port
     csr_op_t op;
     bit      was_high;
     was_high = csr_req;
+    if (csr_ack)
+      csr_acks++;
     if (bench_armed) begin
       if (csr_ack && !csr_req)
         fail("csr_ack without a register request");
       if (csr_ack && (!rst_n || !reg_rst_n))
         fail($sformatf("csr_ack while a reset is asserted (rst_n %b, reg_rst_n %b)", rst_n, reg_rst_n));
+      if (csr_ack && csr_busy && csr_current.ticket == csr_held_ticket)
+        fail($sformatf("csr_ack for a request to %04h held high through a register-port reset",
+                       csr_current.address));
     end
 
     // The requester sits in the register domain, so its own reset drops a
-    // transfer that it had started before the reset.
-    if (csr_busy && !reg_rst_n && !csr_current.in_reset) begin
+    // transfer that it had started before the reset. A requester that breaks
+    // this rule keeps csr_req high through the reset until told to drop it.
+    if (csr_busy && !reg_rst_n && csr_hold_in_reset)
+      csr_held_ticket = csr_current.ticket;
+    if (csr_busy && ((!reg_rst_n && !csr_hold_in_reset) || (csr_drop_held && csr_current.ticket == csr_held_ticket))) begin
       csr_dropped[csr_current.ticket] = 1'b1;
       csr_result[csr_current.ticket]  = '0;
       csr_finished++;
@@ -714,19 +743,25 @@ module lmt_tile_tb;
       csr_busy = 1'b0;
     end
 
-    if (!csr_busy && csr_queue.size() != 0 && (reg_rst_n || csr_present_in_reset) && (!was_high || csr_back_to_back)) begin
-      op          = csr_queue.pop_front();
-      op.in_reset = !reg_rst_n;
-      csr_current = op;
-      csr_busy    = 1'b1;
-      csr_req     <= 1'b1;
-      csr_we      <= op.write;
-      csr_addr    <= op.address;
-      csr_wdata   <= op.data;
+    if (!csr_busy && csr_queue.size() != 0 && reg_rst_n && (!was_high || csr_back_to_back)) begin
+      op             = csr_queue.pop_front();
+      csr_current    = op;
+      csr_busy       = 1'b1;
+      csr_req_raised <= 1'b1;
+      csr_we         <= op.write;
+      csr_addr       <= op.address;
+      csr_wdata      <= op.data;
     end else if (!csr_busy) begin
-      csr_req <= 1'b0;
+      csr_req_raised <= 1'b0;
     end
   end
+
+  // The requester's own reset takes csr_req low at once, unless the requester
+  // is told to break the rule and hold it.
+  always @(reg_rst_n)
+    csr_req_cut = !reg_rst_n && !csr_hold_in_reset;
+
+  assign csr_req = csr_req_raised && !csr_req_cut;
 
   // ==========================================================================
   // Sequences
@@ -772,7 +807,6 @@ module lmt_tile_tb;
       op.address  = address;
       op.data     = data;
       op.ticket   = csr_tickets;
-      op.in_reset = 1'b0;
       csr_queue.push_back(op);
       csr_tickets++;
       return op.ticket;
@@ -954,6 +988,10 @@ module lmt_tile_tb;
 
     static task automatic reg_reset(int cycles);
       #(REG_PERIOD * random_fraction());
+      reg_reset_now(cycles);
+    endtask
+
+    static task automatic reg_reset_now(int cycles);
       drive_reg_reset(1'b0);
       #(REG_PERIOD * cycles);
       drive_reg_reset(1'b1);
@@ -2050,6 +2088,112 @@ module lmt_tile_tb;
     // Test: register-port reset alone
     // ========================================================================
 
+    static function automatic logic [11:0] inject_index(int beat);
+      return make_index(INJECT_ROW + beat, beat % SUBBANKS);
+    endfunction
+
+    // INJECT write cut by a register-port reset asserted delay core cycles
+    // after csr_req rises. Full-mask beats to known rows run from the raise
+    // until well after the release, so every injection that the tile applies
+    // lands in one of them. At most one row may then read as corrected, and
+    // exactly one if the write was acknowledged before the reset. With hold
+    // set the requester keeps csr_req high through the reset and drops it
+    // only after the beats. Otherwise it raises an ID read in the first
+    // reg_clk cycle after the release.
+    static task automatic inject_cut(int delay, bit hold, output int beats, output string rows);
+      logic [15:0] inject;
+      logic [31:0] data;
+      logic [31:0] expected;
+      int          ticket;
+      int          fresh;
+      int          corrupted;
+      string       requester;
+      string       outcome;
+      longint      start;
+      longint      acks;
+      bit          stop;
+      bit          held;
+      bit          acknowledged;
+      bit          done;
+      inject            = inject_one($urandom_range(0, 127));
+      csr_hold_in_reset = hold;
+      fresh             = -1;
+      acks              = csr_acks;
+      ticket            = csr_issue(1'b1, ADDR_INJECT, {16'h0, inject});
+      while (!csr_req)
+        @(negedge clk);
+      start = cycle;
+      stop  = 1'b0;
+      beats = 0;
+      fork
+        while (!stop && beats < INJECT_ROWS) begin
+          upd_queue.push_back(make_beat(inject_index(beats), 15'h7FFF, random_entry(), -1));
+          beats++;
+          wait_cycles(INJECT_GAP);
+        end
+        begin
+          wait_cycle(start + delay);
+          #(clk_period * random_fraction());
+          if (!hold)
+            fresh = csr_issue(1'b0, ADDR_ID, '0);
+          reg_reset_now(REG_RESET_CYCLES);
+          wait_cycles(INJECT_TAIL);
+          stop = 1'b1;
+        end
+      join
+
+      // drop the held request, then a fresh transfer
+      if (hold) begin
+        csr_drop_held = 1'b1;
+        csr_wait(ticket, data, acknowledged);
+        csr_drop_held     = 1'b0;
+        csr_hold_in_reset = 1'b0;
+        fresh             = csr_issue(1'b0, ADDR_INJECT, '0);
+      end else begin
+        csr_wait(ticket, data, acknowledged);
+      end
+      held      = csr_held_ticket == ticket;
+      expected  = hold ? 32'h0 : ID_VALUE;
+      requester = hold ? "held high through" : "dropped in";
+      outcome   = acknowledged ? "acknowledged" : "not acknowledged";
+      csr_wait(fresh, data, done);
+      repeat (4) @(negedge reg_clk);
+      if (!done || data != expected)
+        fail($sformatf("register read after an INJECT write %s a register-port reset gave %08h, expected %08h",
+                       requester, data, expected));
+      if (csr_acks - acks != longint'(acknowledged) + 1)
+        fail($sformatf("%0d acknowledges for an INJECT write cut by a register-port reset %0d cycles in and one later request, expected %0d",
+                       csr_acks - acks, delay, longint'(acknowledged) + 1));
+      regs.inject = '0;
+      if (!hold)
+        csr_check(ADDR_INJECT, 32'h0, "INJECT after a write cut by a register-port reset");
+
+      // rows that carry the injection
+      wait_updates();
+      wait_cycles(VISIBILITY);
+      observations.delete();
+      observe = 1'b1;
+      for (int b = 0; b < beats; b++)
+        lookup_index_direct(b % CLIENTS, inject_index(b));
+      wait_lookups();
+      observe   = 1'b0;
+      corrupted = 0;
+      rows      = "";
+      foreach (observations[n])
+        if (observations[n].status != STATUS_CLEAN) begin
+          corrupted++;
+          rows = {rows, $sformatf(" %03h", observations[n].index)};
+        end
+      if (observations.size() != beats)
+        fail($sformatf("%0d of %0d rows read back after an INJECT write cut by a register-port reset",
+                       observations.size(), beats));
+      if (corrupted > 1 || (acknowledged && !held && corrupted != 1))
+        fail($sformatf("INJECT write %s a register-port reset %0d cycles after csr_req rose, %s: %0d table writes carry the injection (index%s)",
+                       requester, delay, outcome, corrupted, rows));
+      if (rows == "")
+        rows = " -";
+    endtask
+
     // A write acknowledged before the reset stays in the register file. A write
     // cut by the reset either took effect once or not at all, and the next
     // acknowledged write to the register is the one that stays.
@@ -2062,18 +2206,56 @@ module lmt_tile_tb;
       int          a;
       int          b;
       int          c;
+      int          span;
+      int          beats;
+      int          written;
+      string       rows;
+      string       summary;
+      string       requester;
+      longint      start;
+      longint      acks;
       bit          done;
       bit          acknowledged;
-      watchdog_cycles = 40000;
+      watchdog_cycles = 60000;
       start_up(1'b0);
       set_random_seeds();
+
+      // INJECT write cut by the reset in each core cycle of its transfer,
+      // with the scrubber stopped so that no read repairs or counts a row
+      csr_write(ADDR_SCRUB_INTERVAL, 32'h0);
+      inject_untracked = 1'b1;
+      ticket           = csr_issue(1'b1, ADDR_INJECT, 32'h0);
+      while (!csr_req)
+        @(negedge clk);
+      start = cycle;
+      csr_wait(ticket, data, done);
+      span    = int'(cycle - start) + 2;
+      written = 0;
+      for (int pass = 0; pass < 2; pass++) begin
+        summary   = "";
+        requester = (pass == 0) ? "held high" : "dropped";
+        for (int k = 0; k <= span; k++) begin
+          inject_cut(k, pass == 0, beats, rows);
+          if (beats > written)
+            written = beats;
+          summary = {summary, $sformatf(" %0d:%s", k, rows)};
+        end
+        $display("INJECT cut by a register-port reset, csr_req %s, injected rows by delay:%s", requester, summary);
+      end
+      for (int beat = 0; beat < written; beat++)
+        send_update(inject_index(beat), 15'h7FFF, random_entry());
+      wait_updates();
+      wait_cycles(VISIBILITY);
+      inject_untracked = 1'b0;
+      csr_write(ADDR_SCRUB_INTERVAL, {16'h0, SCRUB_INTERVAL_RESET});
+      check_registers("after INJECT writes cut by register-port resets");
+
+      // mid-traffic, a register read raised in the first cycle after the reset
       start_random_traffic(100, 1'b0);
       upd_rate = 16;
-
-      // mid-traffic, a register access raised during the reset
       for (int i = 0; i < 2; i++) begin
         wait_cycles($urandom_range(50, 200));
-        csr_present_in_reset = 1'b1;
+        acks = csr_acks;
         fork
           reg_reset(REG_RESET_CYCLES);
           begin
@@ -2082,9 +2264,11 @@ module lmt_tile_tb;
           end
         join
         csr_wait(ticket, data, done);
-        csr_present_in_reset = 1'b0;
         if (data != regs.seed[0])
-          fail($sformatf("SEED0 read raised during a register-port reset gave %08h, expected %08h", data, regs.seed[0]));
+          fail($sformatf("SEED0 read raised in the first cycle after a register-port reset gave %08h, expected %08h",
+                         data, regs.seed[0]));
+        if (csr_acks - acks != 1)
+          fail($sformatf("SEED0 read raised after a register-port reset: %0d acknowledges", csr_acks - acks));
         check_registers("after a mid-traffic register-port reset");
       end
 
@@ -2094,29 +2278,30 @@ module lmt_tile_tb;
         b = (k + 1) % 4;
         c = (k + 2) % 4;
         csr_write(ADDR_SEED0 + 16'(4 * a), $urandom);
-        previous    = regs.seed[b];
+        previous  = regs.seed[b];
         values[b] = $urandom;
+        acks      = csr_acks;
         ticket    = csr_issue(1'b1, ADDR_SEED0 + 16'(4 * b), values[b]);
         while (!csr_req)
           @(negedge clk);
         wait_cycles(k);
-        csr_present_in_reset = (k % 2 == 0);
         fork
           reg_reset(REG_RESET_CYCLES);
           begin
             values[c] = $urandom;
-            if (k % 2 == 0)
-              @(negedge reg_rst_n);
-            else
-              @(posedge reg_rst_n);
+            @(posedge reg_rst_n);
+            if (k % 2 == 1)
+              repeat ($urandom_range(1, 3)) @(posedge reg_clk);
             late = csr_issue(1'b1, ADDR_SEED0 + 16'(4 * c), values[c]);
           end
         join
         csr_wait(ticket, data, acknowledged);
         csr_wait(late, data, done);
-        csr_present_in_reset = 1'b0;
         if (!done)
-          fail("register write raised around a register-port reset was dropped after the reset");
+          fail("register write raised after a register-port reset was dropped");
+        if (csr_acks - acks != longint'(acknowledged) + 1)
+          fail($sformatf("%0d acknowledges for a write cut by a register-port reset and one later write, expected %0d",
+                         csr_acks - acks, longint'(acknowledged) + 1));
         csr_read(ADDR_SEED0 + 16'(4 * b), data);
         if (acknowledged && data != values[b])
           fail($sformatf("SEED%0d reads %08h after a register-port reset, expected the acknowledged %08h",
@@ -2139,6 +2324,9 @@ module lmt_tile_tb;
     // Test: both resets
     // ========================================================================
 
+    // The register requester keeps csr_req low through its own reset. A
+    // request raised after the register reset waits for the core reset, if
+    // that is still asserted, and is acknowledged exactly once.
     static task automatic test_resets_both();
       logic [31:0] data;
       logic [31:0] value;
@@ -2146,6 +2334,8 @@ module lmt_tile_tb;
       int          late;
       int          which;
       int          gap;
+      longint      acks;
+      bit          acknowledged;
       bit          done;
       watchdog_cycles = 40000;
       start_up(1'b0);
@@ -2161,10 +2351,10 @@ module lmt_tile_tb;
         // a write cut by both resets, then an access after them
         which  = $urandom_range(0, 3);
         value  = $urandom;
+        acks   = csr_acks;
         ticket = csr_issue(1'b1, ADDR_SEED0 + 16'(4 * which), value);
         wait_cycles($urandom_range(0, 30));
-        gap = $urandom_range(0, 24);
-        csr_present_in_reset = (i % 2 == 0);
+        gap = (i % 3 == 1) ? $urandom_range(16, 40) : $urandom_range(0, 24);
         fork
           begin
             if (i % 3 == 1)
@@ -2178,14 +2368,20 @@ module lmt_tile_tb;
           end
           begin
             @(negedge reg_rst_n);
+            @(posedge reg_rst_n);
+            if (i % 2 == 1)
+              while (!rst_n)
+                @(posedge rst_n);
             late = csr_issue(1'b0, ADDR_ID, '0);
           end
         join
-        csr_wait(ticket, data, done);
+        csr_wait(ticket, data, acknowledged);
         csr_wait(late, data, done);
-        csr_present_in_reset = 1'b0;
         if (!done || data != ID_VALUE)
-          fail($sformatf("ID read raised around both resets gave %08h", data));
+          fail($sformatf("ID read raised after both resets gave %08h", data));
+        if (csr_acks - acks != longint'(acknowledged) + 1)
+          fail($sformatf("%0d acknowledges for a write cut by both resets and one later read, expected %0d",
+                         csr_acks - acks, longint'(acknowledged) + 1));
         csr_read(ADDR_SEED0 + 16'(4 * which), data);
         if (data != 32'h0 && data != value)
           fail($sformatf("SEED%0d after a write cut by both resets reads %08h, expected 0 or %08h", which, data, value));
