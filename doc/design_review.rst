@@ -56,8 +56,9 @@ exist yet.
        drain never runs, the update to R waits and ``upd_tready`` stays low.
      - serious
      - A pending count that blocks an update raises its drain to full-buffer priority, or the update absorbs it.
-       Drain on a count or age threshold.
-     - Planned: final-revision bench run with this traffic, and a Murphi model of the drain.
+       Drain on a count or age threshold. The raised drain can itself block the update for ever (S1), so the
+       plan takes absorption.
+     - Planned: final-revision bench run count_update with this traffic, and the drain in the cycle model.
    * - R6
      - With a toggle handshake a core reset alone after a write replays it or loses a write issued just after
        the reset. A register reset alone starts a phantom transfer. A request during core reset reaches a
@@ -124,3 +125,72 @@ exist yet.
      - Every clock gate's enable includes its domain's reset.
      - Four-state check in Icarus (``tb/lmt_xcheck_tb.sv``, ``make xcheck``, run in CI): no control output
        unknown after reset.
+
+2. Second Review
+================
+
+A second review worked cases through the final revision's counting, the tile's IR-drop analysis and the register
+reset. Its findings and the fixes now in the plan and the interface document are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - S1
+     - Final revision with the drain raised for a blocked update. Update U to row R heads its queue while R has
+       a count pending. The raised drain reads R in cycle 0, so U is ineligible in cycles 1 and 2, and a
+       counted lookup to R granted then leaves a new count, because the in-flight table never holds lookups.
+       The drain writes in cycle 3 and the new count blocks U again in cycle 4. Clients that keep hitting one
+       entry repeat this for ever, the update queue and the skid register fill and ``upd_tready`` stays low.
+       Uniform random traffic does not show it.
+     - serious
+     - No drain is raised for an update. The update takes the counts pending for its row at its grant: a
+       partial update adds them before merging, and a full update drops them with the entry that it replaces.
+       Later counts wait for the new word and never block it. Drains keep the full-buffer priority and the
+       count and age thresholds, and skip a row with an update waiting. Hand-derived bound: an update is
+       written at most 21 edges after it enters its queue, and the 32-cycle visibility bound holds with one
+       cycle to spare (plan, 4.5).
+     - Planned: final-revision bench run count_update with this traffic, with partial and full masks, and the
+       21-edge bound as the timed check of the cycle model with the drain added.
+   * - S2
+     - The top may drop 2.0%, and its grid feeds every partition. At the tile the SRAMs lie inside the
+       ``lmt_bank`` macros, so a power figure per SRAM matches nothing, and the timing views carry no power.
+       The tile's IR analysis can then load the M8 and M9 grid with the top's own cells alone, leaving out
+       16 x 3 mW of SRAM power and the partitions' logic, and pass while the real drop is larger.
+     - serious
+     - The tile's IR analysis loads each partition instance with that partition's total power from its own
+       sign-off run, stated in the tile's sign-off configuration, and a missing figure fails. Recorded
+       figures: bank 29.94 mW, of which 23.35 mW in the SRAMs, and client 10.18 mW, at TT, estimates on the
+       SRAM's typical-only view (plan, 7).
+     - Tile sign-off IR check with every partition loaded at its own run's power. A partition without a
+       figure fails it.
+   * - S3
+     - A register write takes effect in the core, then ``reg_rst_n`` alone abandons it before the acknowledge.
+       A requester that still holds ``csr_req`` after the reset has the same write started again, so it
+       executes twice (two injections from one INJECT write).
+     - serious
+     - The requester holds ``csr_req`` low during a register reset. Afterwards the port accepts nothing until
+       it has sampled ``csr_req`` low, which a flag in the register-clock half enforces, set by the register
+       reset alone through its own reset synchronizer. An interrupted write takes effect once or not at all
+       (interface, 9.2).
+     - Bench run resets_reg: a directed sequence with the request held through a register reset.
+   * - S4
+     - Final revision. The combining buffer has one free entry and its oldest entry is row R. In cycle 0 a
+       scrub read of R is granted, which holds R in the in-flight table until its write slot in cycle 3. In
+       cycle 1 a counted lookup to row A takes the last free entry. In cycle 2 the full buffer asks for a drain
+       of R, which is ineligible, and the arbiter grants a counted lookup to row B, which needs only
+       output-buffer room. B has no entry, so its hit is lost or overwrites another count. Only an exact
+       counter check at this coincidence shows it.
+     - serious
+     - A counted lookup is eligible only when the buffer has an entry for its row that can still accept counts
+       or a free entry, both counted with the counted grants in the pipeline. An ineligible one waits in its
+       queue while the other clients' queues go on. A full-buffer drain takes the oldest eligible entry.
+       Throughput with one lookup in eight counted is estimated at about 5.5 per cycle against 5.0, to be
+       measured (plan, 4.5 and 5).
+     - Planned: final-revision bench run count_full with this coincidence swept over five cycles, checking
+       every row's counter exactly, and the final-revision workload run.

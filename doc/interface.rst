@@ -191,6 +191,19 @@ A reserved opcode is steered like a direct lookup to the sub-bank of ``lk_req_ke
 that sub-bank's queue, so its response order and latency behave like those of a lookup. Its response data is
 ``{8'b0000_0100, 120'b0}``. Its count flag is cleared, it reports no error status and it counts no error event.
 
+3.6 Hit Counting
+----------------
+
+The final revision counts hits, and the base revision ignores ``lk_req_count``. A lookup with opcode 0 to 4 and
+the count flag set adds one to the 24-bit hit counter in bits 119:96 of its entry, which saturates at 0xFFFFFF.
+Each sub-bank gathers the counts per row and later writes them to the table by a read-modify-write of the row,
+called a drain. A response carries the counter as stored at its SRAM read, without the counts still pending,
+its own among them. A drain's read is decoded like the read of a read-modify-write (section 5.2): it raises
+error events, writes a corrected word clean and poisons an uncorrectable one. A sub-bank drains its pending
+counts in cycles with no other request, so after the lookups and updates pause, every counter holds the value
+last written to it plus the counts since (section 8). The length of that pause follows from the combining
+buffer's size, which the final revision's RTL sets.
+
 4. Table and Code Word
 ======================
 
@@ -462,6 +475,21 @@ free may differ between implementations and between runs, and a test must accept
        write-back, which is never delayed. The update is granted after the scrub's write slot and writes last.
    * - Scrub write-back and lookup to one row
      - A lookup returns the corrected entry, with status bit 0 if its read came before the write-back.
+   * - Counted lookup and update to one row (final revision)
+     - An update never waits for the counts pending for its row, and the 32-cycle visibility bound holds. It
+       takes those counts at its grant. A partial update adds them to the counter before it merges its masked bytes,
+       so a mask that leaves bytes 12 to 14 alone loses no count. A full update writes the counter from its
+       beat and drops them. Counts that reach the sub-bank after the grant are added to the new entry. A
+       counted lookup whose response carries the new entry is counted in it. One whose response carries the
+       old entry is counted in the old entry or in the new one, and which of the two is free.
+   * - Counted lookups and a full combining buffer (final revision)
+     - A counted lookup is granted only when the sub-bank has room for its count. Until then it waits at the
+       head of its client's queue for that sub-bank, with that client's later lookups to the sub-bank behind
+       it, while the other clients' lookups go on. No count is lost or counted twice, and every counted
+       lookup is answered.
+   * - Scrub write-back and pending counts (final revision)
+     - The write-back is cancelled while counts are pending for the row, and the drain writes the corrected
+       word. A lookup that reads the row before the drain reports the error as corrected.
    * - Read-modify-writes to one row
      - Serialized. The second read is granted no earlier than the cycle after the first write.
    * - Lookups and a sustained update stream to one sub-bank
@@ -484,7 +512,8 @@ free may differ between implementations and between runs, and a test must accept
        already buffered, is free.
    * - Register access during a reset
      - ``csr_ack`` stays low. A request during core reset waits and completes after the reset. A transfer during
-       register reset is abandoned (section 9.2).
+       register reset is abandoned, and its write took effect once or not at all. After a register reset a
+       request is accepted only once ``csr_req`` has been sampled low (section 9.2).
    * - CONTROL clear and error events in one cycle
      - The events of that cycle can be counted or lost. Events after the write's acknowledge are counted.
 
@@ -520,7 +549,15 @@ starts after the release and completes normally, and its write is applied to the
 ``reg_rst_n`` resets the register-clock half of the register crossing and, through its own synchronizer, the core
 half. It changes no register, no table entry and nothing on the lookup and update ports. While it is low
 ``csr_ack`` stays low. A transfer in progress when it is asserted is abandoned. It is never acknowledged, and a
-write in it may or may not have taken effect. The reset itself never starts a transfer.
+write in it has taken effect exactly once or not at all. The reset itself never starts a transfer.
+
+The requester is reset by ``reg_rst_n`` too and must hold ``csr_req`` low while ``reg_rst_n`` is low. After a
+register reset the port accepts no request until it has sampled ``csr_req`` low at a rising edge of ``reg_clk``,
+during the reset or after it. A request left high through the reset is therefore never taken as a new transfer,
+because its write may already have been applied (a write to INJECT, for example, would otherwise arm a second
+injection). Such a request stays unacknowledged until the requester drops it. A request raised again during the
+reset, after ``csr_req`` was sampled low, is a new transfer and completes after the reset. A core reset alone does
+not change this rule, and a request held through it completes after it (section 9.1).
 
 9.3 Both Resets
 ---------------

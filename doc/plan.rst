@@ -143,6 +143,8 @@ The in-flight table is a shift register of three positions indexed by the cycles
 matches against it are kept as registered flags next to each update-queue entry and next to the scrub pointer, so
 the arbiter reads one flag per requester and no comparator lies in its loop.
 
+The final revision adds the count drain to these requesters and a condition on counted lookups (section 4.5).
+
 4.4 Update Visibility
 ---------------------
 
@@ -183,6 +185,65 @@ leave out the top's skid buffer, output register and credit counters. The specif
 of margin. The bench run updates measures it with lookups accepted exactly 32 cycles after the beat while the
 other clients load the same sub-bank.
 
+4.5 Hit Counting in the Final Revision
+--------------------------------------
+
+The final revision keeps a 24-bit saturating hit counter in entry bits 119:96. A counted lookup reads its entry
+like any other lookup, and its count goes into the sub-bank's combining buffer, in which each entry holds one row
+and the number of counts pending for it. Repeated hits on one row therefore take one entry. A drain writes an
+entry's counts to the table as a read-modify-write of the row: it reads and corrects the word, adds the count to
+the counter with saturation, encodes it and writes it in the reserved slot 3 cycles later. It enters the
+in-flight table like any read-modify-write, counts error events, and poisons an uncorrectable word. The drain
+removes its entry from the buffer at its grant, so counts for the row that arrive later start a new entry. The
+size of the buffer and the two thresholds below are set with the final revision's RTL. The rules in this section
+hold for any size.
+
+In the final revision the arbiter's requesters in priority order are:
+
+#. the reserved write slot of a read-modify-write, scrub read or drain,
+#. a drain when the combining buffer is full, counting the counted lookups still in the pipeline,
+#. an overdue scrub read,
+#. the head of the update queue,
+#. a drain of an entry whose count or age has passed its threshold,
+#. the eight client queues, round robin,
+#. a scrub read in an otherwise idle cycle, or else a drain.
+
+A drain takes the oldest entry whose row is eligible. A row is eligible for a drain when it matches no entry of
+the in-flight table, no update-queue entry holds it and no counted lookup for it is still in the pipeline. A
+drain is not needed for a row with an update waiting, because that update takes the row's counts. A scrub
+write-back is cancelled when counts are pending for its row, as when an update waits, because the drain
+rewrites the word.
+
+An update takes the counts pending for its row at its grant. A partial update adds them to the counter of the
+word that it reads and then merges its masked bytes, so the counts survive unless the mask covers bytes 12 to 14.
+A full update rewrites the whole entry, counter included, and drops them, since they were counted against the
+entry that it replaces. If a counted lookup for the row is still in the pipeline at that grant, the entry stays
+allocated with a count of zero, so that the arriving count has a place. Counts that arrive after the grant stay
+pending for the new word and never block the update. An update therefore waits only for the in-flight table and
+for the requesters above it, as in the base revision, and no pending count raises a drain on its behalf.
+
+Two things lengthen that wait. The full-buffer drain ranks above the update head, and drains granted while the
+head's row is held write in reserved slots after the row is free. While the head is eligible no lookup is granted,
+so the buffer cannot fill again and at most one full-buffer drain is granted ahead of it. While a row is held for
+its 4 cycles, the two cycles between the read and the write slot can grant two drains, whose write slots take
+the two cycles after the row is free. In every case at most two cycles follow a row hold before the waiting access
+is granted. Inside the sub-bank at most three row holds come before an update (the access in flight when it enters
+the queue, the entry ahead of it and an overdue scrub read), so the update is written at most 15 + 3 x 2 = 21 edges
+after it enters the update queue. At the ports the five row holds of section 4.4 gain 10 cycles. The update's own
+read then comes at A + 31 at the latest and its write slot at A + 34, so a lookup accepted at A + 31 reads the
+new entry. The specification's 32-cycle visibility bound holds in the final revision with one cycle to spare.
+These are upper bounds from a hand derivation, and they may not be reached. The cycle model of section 11.2 must
+confirm them, with the drain and the combining buffer added, before the final bank RTL is written.
+
+A counted lookup is eligible only when its count has a place, which is an entry for its row that can still accept
+counts or a free entry. Both are counted with the counted lookups still in the pipeline, as the output buffer's
+slots are, so a free entry is taken at the grant and not when the count arrives. An entry accepts counts while its
+count, with the counted lookups for its row in the pipeline, is below the entry's maximum. A counted lookup that is
+not eligible stays at the head of its client's queue and is passed over, like a lookup without output-buffer
+room. The other clients' queues go on, and the lookup is granted once a drain or an update frees an entry. Without
+this condition a counted lookup granted while a full buffer's oldest row is held in flight finds no entry, and its
+count is lost or overwrites another.
+
 5. Throughput
 =============
 
@@ -210,6 +271,15 @@ scrub at interval 1, read and slot         8 x 2 / 64             3.1%
 ========================================== ====================== =================================
 
 The figure is measured by the bench's workload run and printed as ``lookups_per_cycle`` (to be measured).
+
+The final revision must sustain at least 5.0 lookups per cycle with one lookup in eight counted. On uniform random
+rows two counted lookups rarely share a combining entry, so each counted lookup costs a drain of two slots, its
+read and its write slot. At 5.0 lookups per cycle a sub-bank then spends 0.625 slots per cycle on lookups, 0.156
+on drains, 0.016 on updates and 0.002 on scrub, 0.80 in all. The base revision's workload run (run record RTL
+Freeze, 6.95 lookups per cycle) keeps a sub-bank busy for 0.89 of its cycles, and at that load the final revision
+would reach about 5.5 lookups per cycle. A counted lookup held for want of a combining entry (section 4.5) gives
+its cycle to another requester, so it costs throughput only when nothing else waits. This estimate rests on the
+base revision's busy fraction, and the final revision's workload run must measure the figure.
 
 6. Floorplan
 ============
@@ -354,8 +424,36 @@ top            2.0%         M8 and M9 straps, joined through M7 to the partition
 tile           3.0%         sum of the two
 ============== ============ =============================================================
 
-Each SRAM is counted at 3 mW, 12 mW for a bank partition and 48 mW for the tile, which is about 19 mA per bank
-partition at 0.63 V. The M5 straps over each SRAM join its M4 supply pins.
+The M5 straps over each SRAM join its M4 supply pins.
+
+Each level's analysis loads its own grid with all the power that flows through it. A partition's sign-off run
+loads its cells and SRAMs, each SRAM with its own power and the 3 mW that the specification counts, and takes its
+M6 grid pins as ideal sources. Its 1.0% is therefore the drop from those pins to its worst cell. The tile's run
+loads the top's own cells and, at each partition instance, that partition's total power from its own sign-off run,
+as stated in the tile's sign-off configuration. A partition without a figure there fails the run. The SRAMs lie
+inside the ``lmt_bank`` abstracts at the tile, so a figure per SRAM would match nothing there, and the partitions'
+timing views carry no power. The top's 2.0% is therefore the drop from the M9 sources to the worst partition grid
+pin or top cell with every partition drawing its full current. The two analyses meet at the M6 grid pins, so their
+drops add and no cell sees more than 3.0%.
+
+The partition powers that the tile's analysis uses are given below. They come from the partitions' sign-off runs
+of the run record Partitions to Routing (section 3: the rebuilt bank with its SRAMs on ungated leaves, and the
+client with 12 ps hold and 15 ps setup margins), at the TT corner on the bench's workload run. They are estimates,
+because the SRAM's power rests on its typical-only view.
+
+=================== ========= ============ ============ ============ ============
+Instance            Count     Cells        SRAM view    SRAM, 3 mW   Total
+=================== ========= ============ ============ ============ ============
+``lmt_bank``        4         6.59 mW      11.35 mW     12.00 mW     29.94 mW
+``lmt_client``      1         10.18 mW                               10.18 mW
+all partitions                                                       129.94 mW
+=================== ========= ============ ============ ============ ============
+
+The column SRAM view is the power of the bank's four SRAMs from their Liberty, and the column SRAM, 3 mW is the
+specification's figure for each SRAM, which the bank's sign-off adds to it. The 16 SRAMs are thus counted at
+93.4 mW, 48 mW of it from the specification's figure. The partitions alone draw about 186 mA from the tile's grid
+at the analysis's 0.7 V, and the top's own cells add to that. The top's own power comes from the tile's sign-off
+run and is not yet recorded.
 
 8. Timing Budgets
 =================
@@ -648,6 +746,29 @@ both resets, then sends one lookup, one update and one register read, and fails 
 ``lk_rsp_valid``, ``upd_tready`` or ``csr_ack`` is unknown after reset. Its option ``+xcheck_selftest`` forces one
 output unknown to show that the check fails. ``make -f tb/tb.mk bench`` runs every bench run and ``make -f tb/tb.mk
 xcheck`` the four-state check.
+
+The final revision's bench keeps these runs, with one lookup in eight counted in the workload run
+(``lookups_per_cycle``, at least 5.0), and adds the two directed runs below for the rules of section 4.5. After
+each phase of traffic they pause until every pending count is drained and then read the counters back.
+
+================ ===================================================================================
+Run              Traffic and checks
+================ ===================================================================================
+count_update     One counted lookup to row R, then an update to R while all eight clients send counted
+                 lookups to R in every cycle, so that the sub-bank has no idle cycle and R has a count
+                 pending whenever the update heads its queue. The phase is run with a partial mask that
+                 leaves bytes 12 to 14 alone, with a full mask, and with updates to R every 8 cycles for
+                 2,000 cycles. Checks: every update is seen by the lookups accepted 32 cycles after its
+                 beat, the update stream never stalls, and R's counter equals the counted lookups to it
+                 (partial masks) or lies in the range that the interface document allows (full masks).
+count_full       The combining buffer of one sub-bank is filled to one free entry by counted lookups to
+                 distinct rows, the oldest to row R, the scrubber's next row, while uncounted lookups of
+                 the other clients keep the sub-bank busy. In the cycle after the scrub read of R a
+                 counted lookup to row A is granted, and in the next cycle one to row B, a row without an
+                 entry. The two are swept over the five cycles around the scrub read. Checks: A and B are
+                 answered, the other clients' lookups go on, and every row's counter equals the counted
+                 lookups to it.
+================ ===================================================================================
 
 11.2 Sub-bank Ordering Models
 -----------------------------

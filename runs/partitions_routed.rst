@@ -71,9 +71,11 @@ stands half a pitch in, at 2.7 um, in the client and the tile.
 
 The sign-off run of the rebuilt bank passed gate simulation, equivalence, structure, timing (setup +2.8 ps at SS,
 hold +6.0 ps at FF), routing, DRC, LVS and IR (0.38%). It fails only the slew limit on 9 data pins (at most
-323.5 ps against 320 ps) and on 4 clock pins at TT (60.6 ps against 60 ps), and has no run record yet. The
-client's whole run passed all but setup (-38.5 ps), hold at FF (-1.9 ps on 2 scan inputs), slew on 4 pins
-(389 ps) and the run record, with 0.39% of IR drop and 10.2 mW at TT.
+323.5 ps against 320 ps) and on 4 clock pins at TT (60.6 ps against 60 ps), and has no run record yet. Its
+power at TT on the workload run is 29.94 mW, of which 23.35 mW is in the SRAMs (11.35 mW from their
+typical-only Liberty and the 3 mW each that the specification counts). The client's whole run passed all but
+setup (-38.5 ps), hold at FF (-1.9 ps on 2 scan inputs), slew on 4 pins (389 ps) and the run record, with 0.39%
+of IR drop and 10.2 mW at TT.
 
 An ECO stage that repaired the routed database with extracted parasitics and routed the touched nets again was
 tried once on both partitions. Its detailed route reported 555,176 violations at 60% of the first pass, so the
