@@ -302,7 +302,8 @@ client strip, south   490 x 11                 ``u_client``, clients 0 to 7 west
 ===================== ======================== ===========================================================
 
 The width is 4 x 116 um of bank partitions and 3 x 6 um of channels, 482 um, with 4 um at each end. The height
-is 112 um of bank row, 72 um of band and 11 um of client strip, 195 um.
+is 112 um of bank row, 72 um of band and 11 um of client strip, 195 um. The outline in use, derived at RTL freeze,
+is given in section 6.6.
 
 6.2 Bank Partition
 ------------------
@@ -390,24 +391,27 @@ bank cell area, final netlist             4,638.2 um²       x 22,000 / 20,000
 bank area for cells at 54%                8,589.2 um²       4,638.2 / 0.54
 bank partition area                       14,207.1 um²      8,589.2 + 4 x 16.72 x 84
 bank outline                              116 x 122.58 um   454 rows of 0.27 um, south band 38.6 um
-client routed cell area                   3,038.9 um²       20,612 cells, the same in both revisions
-client core at 58%                        5,239.5 um²       3,038.9 / 0.58
-client core height                        11.07 um          41 rows over 475 um
-client outline                            475 x 11.61 um    core plus one row at each edge
+client routed cell area                   3,281.4 um²       22,195 cells on the 11.61 um strip, with a copy
+                                                            of the seed folds in each port
+client core at 58%                        5,657.6 um²       3,281.4 / 0.58
+client core height                        12.15 um          45 rows over 475 um, 5,771 um²
+client outline                            475 x 12.69 um    core plus one row at each edge
+port buffer rows                          2.7 um            the lowest row, five rows of lookup port
+                                                            buffers and the strip's 1.08 um halo
 guides across the keep-out column         1,212             M2 611, M4 402, M6 199 at x = 150 um
 tracks across the column, 73.3 um band    4,706             64.2 per um of band height
-top band                                  61.8 um           about 3,970 tracks, 31% used at the column
-tile outline                              490 x 197 um      11.61 + 61.84 + 122.58 + 0.97 of margin, 2.49:1
+top band                                  58.5 um           about 3,760 tracks, 33% used at the column
+tile outline                              490 x 197 um      2.7 + 12.69 + 58.49 + 122.58 + 0.54, 2.49:1
 channels between banks                    6 um              bank pitch 122 um
 ========================================= ================= ==============================================
 
-The measured crossing needs far fewer tracks than the first estimate of 1,800 signals, so the band can give
-11.5 um to the bank row and the tile keeps its 490 x 197 um. The proposed die areas are 14,219.3 um² for the bank
-partition (116 x 122.58 um), 5,514.8 um² for the client partition (475 x 11.61 um) and 96,530 um² for the tile.
-The base revision of this pass was routed on the first outline (116 x 112 um, 475 x 11 um, band 73.3 um). Its
-sign-off asks for a wire and a buffer of the tile's own on every lookup port, which the abutted client strip
-leaves no room for, so the strip moves about 2 um north of the south edge, for one row of port buffers, and the
-band gives up the same.
+The measured crossing needs far fewer tracks than the first estimate of 1,800 signals, so the band gives 10.4 um
+to the bank row, 1.7 um to the client strip and 2.7 um to the lookup ports' buffers, and the tile keeps its 490 x
+197 um. The outline first proposed a strip of 11.61 um from the client's first routed area (20,612 cells). Routed
+on it with the seed copies, the client reached 62.4%, so the strip became 12.69 um, on which the client routed at
+57.4% (run record Second Pass). Sign-off asks for a wire and a buffer of the tile's own on every lookup port, so
+the strip no longer abuts the south edge. The die areas are 14,219.3 um² for the bank partition (116 x 122.58
+um), 6,027.8 um² for the client partition (475 x 12.69 um) and 96,530 um² for the tile.
 
 7. Power
 ========
@@ -623,7 +627,9 @@ cells are kept out of the chains. Chains are stitched after synthesis, and the c
 
 Each level builds its own tree after placement (``flow/lib/cts.tcl``, settings in ``flow/LEVEL/clock.tcl``). The
 tree uses LVT buffers (BUFx4, BUFx8, BUFx12) and is estimated on M5, whose resistance is about a third of the
-platform's default for clock wires. Three steps follow the tree builder.
+platform's default for clock wires. Leaf clusters are at most 40 um across in the partitions and 30 um in the
+tile, and long clock wires are buffered after the builder, because the tile's wide leaves gave 213 ps of clock
+slew at TT against the 60 ps limit. Three steps follow the tree builder.
 
 * SRAM clock pins are taken off the clock net before the tree is built, because the builder would otherwise give
   the SRAMs a macro tree of their own, clocked well before the registers that they talk to. Each SRAM then gets a
@@ -634,7 +640,11 @@ platform's default for clock wires. Three steps follow the tree builder.
 * At the tile, the partitions' registers are clocked later than their clock pins by their own mean insertion
   delay, which their timing views contain. The top's register tree is delayed by a chain of delay cells behind
   the point where it leaves the partitions' tree, until its mean arrival equals the latest partition's registers,
-  and an early partition gets a chain at its pin.
+  and an early partition gets a chain at its pin. A BUFx12 drives each partition's pin, and the chain grows ahead
+  of it, because a delay cell driving the pin itself gave a 155 ps edge there, which slowed the partition's own
+  tree too. The flat timing of the first routed tile put three banks 125 ps and the client 80 ps after the top's
+  registers at SS for that reason (run record Flat Timing). The arrivals are measured again after each chain, in
+  up to three passes.
 
 The constraints are then read again, so that the port budgets count from the registers' mean arrival, and timing is
 repaired at SS for setup and at SS and FF for hold, with 6 ps of hold margin beyond the 8 ps uncertainty. The

@@ -47,6 +47,7 @@ module lmt_tile
   logic                            requester_rst_n;
   logic                            rst_n_local;
   logic                            table_ready;
+  logic                            table_ready_client;
 
   // client partition
   logic [CLIENTS-1:0]              iss_valid;
@@ -126,11 +127,24 @@ module lmt_tile
   end
 
   // table clear done
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n_local) begin
       table_ready <= 1'b0;
     end else begin
       table_ready <= &clear_done;
+    end
+  end
+
+  // The client gates every lk_req_ready with its copy in the same cycle, so
+  // the copy has no other load and stands beside the client's pin. Keep on
+  // both registers stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n_local) begin
+      table_ready_client <= 1'b0;
+    end else begin
+      table_ready_client <= &clear_done;
     end
   end
 
@@ -172,7 +186,7 @@ module lmt_tile
     .lk_rsp_tag   (lk_rsp_tag),
     .lk_rsp_data  (lk_rsp_data),
     .seed_fold    (seed_fold),
-    .table_ready  (table_ready),
+    .table_ready  (table_ready_client),
     .iss_valid    (iss_valid),
     .iss_index    (iss_index),
     .iss_tag      (iss_tag),

@@ -42,7 +42,9 @@ foreach inst [$block getInsts] {
 }
 
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_max_diameter $clock_cluster_diameter_um
+repair_clock_nets
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
@@ -174,10 +176,14 @@ proc mean_register_arrival {clock_port} {
   return [expr {$sum / max($count, 1)}]
 }
 
-# Puts a chain of delay cells between a net and the given input pins.
-proc insert_delay_chain {source sinks count name} {
+# Puts a chain of delay cells, or of the given cell, between a net and the
+# given input pins.
+proc insert_delay_chain {source sinks count name {cell ""}} {
   set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::clock_chain_cell]
+  if {$cell eq ""} {
+    set cell $::clock_chain_cell
+  }
+  set master [[ord::get_db] findMaster $cell]
   lassign [box_center [[lindex $sinks 0] getBBox]] x y
   set net $source
   for {set index 0} {$index < $count} {incr index} {
@@ -310,21 +316,37 @@ if {[llength $hardened_blocks] > 0} {
     puts "register tree delayed by $links delay cells behind [$split_net getName]"
   }
 
-  # early blocks
-  estimate_parasitics -placement
-  set register_mean [mean_register_arrival clk]
-  dict for {name entry} $block_pins {
-    lassign $entry iterm latency
-    set arrival [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $latency}]
-    set links   [expr {int(round(($register_mean - $arrival) / $clock_chain_delay_ps))}]
-    if {$links > 0} {
-      insert_delay_chain [$iterm getNet] [list $iterm] $links clkdly_[string map {. _} $name]
+  # Early blocks get a chain of delay cells at their clock pin. A delay cell
+  # driving the pin itself would see the block's pin load and give it a slow
+  # edge, which lengthens the block's own tree as well, so a strong buffer
+  # drives the pin and the chain grows ahead of it. The arrivals are measured
+  # again after each pass, since the estimate of a chain is coarse.
+  set block_drivers {}
+  for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+    estimate_parasitics -placement
+    set register_mean [mean_register_arrival clk]
+    set added 0
+    dict for {name entry} $block_pins {
+      lassign $entry iterm latency
+      set arrival [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $latency}]
+      set links   [expr {int(floor(($register_mean - $arrival) / $clock_chain_delay_ps + 0.25))}]
+      puts [format "block clock pass %d: %s %+.1f ps from the registers, %d delay cells" $pass $name \
+        [expr {$arrival - $register_mean}] [expr {max($links, 0)}]]
+      if {$links <= 0} continue
+      set tag clkdly_[string map {. _} $name]_$pass
+      if {![dict exists $block_drivers $name]} {
+        insert_delay_chain [$iterm getNet] [list $iterm] 1 ${tag}_driver $::clock_trunk_buffer
+        dict set block_drivers $name 1
+      }
+      set driver [driver_of [$iterm getNet]]
+      set driver_input [$driver findITerm A]
+      insert_delay_chain [$driver_input getNet] [list $driver_input] $links $tag
+      incr added $links
     }
-    puts [format "block clock: %s %+.1f ps from the registers, %d delay cells" $name \
-      [expr {$arrival - $register_mean}] [expr {max($links, 0)}]]
+    global_connect
+    detailed_placement
+    if {$added == 0} break
   }
-  global_connect
-  detailed_placement
 }
 
 # ----------------------------------------------------------------------------
@@ -437,7 +459,7 @@ report_clock_latency -include_internal_latency
 # ----------------------------------------------------------------------------
 
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement

@@ -11,15 +11,11 @@ read_db $build_dir/2_floorplan.odb
 read_constraints $sdc_func
 set_estimates
 
-# Until the tree is built, the top's clock reaches each hardened block early
-# by the block's own insertion delay, as the tree will deliver it.
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master in $hardened_blocks} {
-    set latency [string trim [read [open [file rootname [block_view $master lef]].latency]]]
-    set_clock_latency -[expr {$latency}] [get_pins [$inst getName]/clk]
-  }
-}
+# Hardened blocks get no clock latency before the tree. With ideal clocks
+# OpenSTA takes a block's own tree out of its timing view at both ends of a
+# path, so its registers are clocked with the top's. A pin latency of minus
+# the block's insertion delay counted that delay twice, and took about 110 ps
+# from every path into a bank and gave as much to every path out of one.
 
 # ----------------------------------------------------------------------------
 # Entry checks
@@ -57,29 +53,7 @@ remove_buffers
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-
-# A port that abuts a hardened block's pin needs no buffer of its own, since
-# the block buffers it inside. A buffer could only stand beside the block, so
-# the net would cross the block's abstract twice.
-set abutted_buffers {}
-if {![info exists abutted_ports]} {
-  set abutted_ports {}
-}
-foreach port [ports_matching $abutted_ports] {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match {input*} [$inst getName]] || [string match {output*} [$inst getName]]} {
-      lappend abutted_buffers [$inst getName]
-    }
-  }
-}
-if {[llength $abutted_buffers] > 0} {
-  remove_buffers {*}$abutted_buffers
-}
-puts "port buffers removed at abutted ports: [llength $abutted_buffers]"
-
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -29,7 +29,7 @@ report_stage 5_1_groute
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement

@@ -10,6 +10,10 @@ set clock_root_buffer     BUFx12_ASAP7_75t_L
 set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_clock_pin        clk
 
+# Leaf clusters are kept small, because wide ones left leaf wires whose
+# slew passed the clock-pin limit of 60 ps at TT.
+set clock_cluster_diameter_um 40
+
 # Hold is repaired to 12 ps beyond the uncertainty: the routed partitions
 # lost up to 8 ps of hold from the global-route estimate to extraction, and
 # flat timing of the tile sees a few ps less inside a partition than the

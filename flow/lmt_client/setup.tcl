@@ -24,7 +24,7 @@ set asynchronous_inputs   {}
 # ----------------------------------------------------------------------------
 
 set die_width             475.0
-set die_height            11.0
+set die_height            12.69
 set core_margin           0.27
 set min_routing_layer     M2
 set max_routing_layer     M6
@@ -56,6 +56,11 @@ set scan_chains           {{clk 0} {clk 1} {clk 2} {clk 3}}
 set max_fanout              24
 set place_density         0.62
 set setup_margin_ps       15
+
+# Routed wires load the nets more than the placement estimate, so electrical
+# repair aims below the slew and capacitance limits by these margins.
+set slew_margin_pct         20
+set cap_margin_pct          10
 
 # ----------------------------------------------------------------------------
 # Routing

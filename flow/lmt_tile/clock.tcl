@@ -7,6 +7,10 @@ set clock_wire_layer      M5
 set clock_root_buffer     BUFx12_ASAP7_75t_L
 set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_clock_pin        clk
+
+# Leaf clusters are kept small, because wide ones left leaf wires whose
+# slew passed the clock-pin limit of 60 ps at TT.
+set clock_cluster_diameter_um 30
 set hold_margin_ps        6
 
 # Each partition's clock pin is reached by a trunk of strong buffers about

@@ -6,7 +6,8 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core reaches the south edge, because the client strip abuts it there.
+# The core reaches the south edge, where the rows under the client strip
+# hold the lookup ports' buffers.
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width [expr {$die_height - $core_margin}]]
@@ -17,9 +18,9 @@ source $kit_dir/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 
 # The four banks form the north row, west to east, with 6 um channels. The
-# client strip abuts the south edge, on the M5 track grid so that its lookup
-# pins fall on the tile's own, and the band between them holds the top's own
-# logic.
+# client strip runs along the south edge, 2.7 um up, on the M5 track grid so
+# that each lookup pin stands right above the tile's own, and the band
+# between the strip and the banks holds the top's own logic.
 set block    [ord::get_db_block]
 set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 foreach inst [$block getInsts] {
@@ -38,11 +39,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Rows beside the client strip are removed, because their rails would lie on
-# the die edge, and their few sites are of no use.
-set client_top [[$client getBBox] yMax]
+# Rows beside the client strip are removed, and so is the lowest row, whose
+# rail would lie on the die edge. The five rows between that one and the
+# strip's halo hold the port buffers of the lookup nets.
+set client_box     [$client getBBox]
+set lowest_row_top [ord::microns_to_dbu 0.27]
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] < $client_top} {
+  set bounds [$row getBBox]
+  if {[$bounds yMin] < $lowest_row_top ||
+      ([$bounds yMin] < [$client_box yMax] && [$bounds yMax] > [$client_box yMin])} {
     odb::dbRow_destroy $row
   }
 }
@@ -91,9 +96,9 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # Reset synchronizer
 # ----------------------------------------------------------------------------
 
-# The core reset synchronizer and the table_ready register drive every client
-# slice, so they are fixed in the band right above the middle of the client
-# strip. Each one takes the first free sites from the given point eastward.
+# The core reset synchronizer and the client's table_ready register drive
+# every client slice, so they are fixed in the band right above the middle of
+# the client strip. Each one takes the first free sites from the given point eastward.
 lassign $reset_site reset_x reset_y
 set reset_row ""
 foreach row [$block getRows] {
@@ -111,9 +116,16 @@ set site_width [[$reset_row getSite] getWidth]
 set row_x0     [[$reset_row getBBox] xMin]
 set row_y0     [[$reset_row getBBox] yMin]
 set next_x     [expr {$row_x0 + (([ord::microns_to_dbu $reset_x] - $row_x0) / $site_width) * $site_width}]
-foreach name {u_core_reset.u_stage1 u_core_reset.u_stage2 table_ready$_SDFF_PN0_} {
-  set inst [$block findInst $name]
-  stop_on [expr {$inst eq "NULL"}] "no instance $name"
+foreach pattern {u_core_reset.u_stage1 u_core_reset.u_stage2 table_ready_client$*} {
+  set inst "NULL"
+  foreach candidate [$block getInsts] {
+    if {[string match $pattern [$candidate getName]]} {
+      set inst $candidate
+      break
+    }
+  }
+  stop_on [expr {$inst eq "NULL"}] "no instance $pattern"
+  set name [$inst getName]
   set width [[$inst getMaster] getWidth]
   set clear 0
   while {!$clear} {
@@ -167,8 +179,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# The grid stops half as far from the partitions as the rows do, so that
+# the straps reach past the rails of the rows next to them. At the full halo
+# the top row under the banks kept its VSS rail without a via for 116 um.
+set grid_halo [expr {$block_halo / 2}]
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {lmt_bank lmt_client} \
-  -halo [list $block_halo $block_halo $block_halo $block_halo]
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
@@ -178,9 +194,7 @@ pdngen
 # ----------------------------------------------------------------------------
 
 # Each lookup pin stands on the south edge right under the client pin that it
-# feeds. The lookup nets keep no buffer at the tile, because the client
-# buffers every one of them inside, and a buffer could only stand beside the
-# client, so that the net would cross it twice.
+# feeds, and its port buffer goes in the rows between them.
 foreach port [ports_matching lk_*] {
   set iterm [$client findITerm $port]
   set box   [$iterm getBBox]
@@ -188,15 +202,15 @@ foreach port [ports_matching lk_*] {
   set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $pin_layer_vertical] getWidth]]
   place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x 0] \
     -pin_size [list $width 0.4] -force_to_die_boundary
-  [[$block findBTerm $port] getNet] setDoNotTouch 1
 }
 
 # The update, register, clock, reset and scan pins are on the west edge of
 # the band, where their nets can be buffered on the way east: update and
 # register ports in its lower part, by the update unit and the register
 # block, and clocks, resets and scan above them.
-set band_bottom [expr {[lindex $client_origin 1] + 12.0}]
-set band_top    [expr {$core_top - 112.0 - 1.0}]
+set bank_height [ord::dbu_to_microns [[[ord::get_db] findMaster lmt_bank] getHeight]]
+set band_bottom [expr {[ord::dbu_to_microns [$client_box yMax]] + 1.0}]
+set band_top    [expr {$core_top - $bank_height - 1.0}]
 set band_split  [expr {$band_bottom + 0.7 * ($band_top - $band_bottom)}]
 place_pin_row [ports_matching {upd_* csr_*}] left $band_bottom $band_split $pin_layer_horizontal
 place_pin_row [ports_matching {clk rst_n reg_clk reg_rst_n scan_*}] left \

@@ -29,8 +29,8 @@ set core_margin           0.54
 set block_halo            1.08
 set bank_pitch            122.0
 set bank_x0               4.0
-set client_origin         {7.488 0.0}
-set reset_site            {245.0 13.0}
+set client_origin         {7.488 2.7}
+set reset_site            {245.0 16.4}
 set keepout               {140.0 30.0 160.0 50.0}
 set keepout_layers        {M1 M2 M3 M4 M5}
 set min_routing_layer     M2
@@ -44,7 +44,6 @@ set pin_layer_vertical    M5
 
 set pin_sides             {lk_* bottom * left}
 set slice_ports           {lk_*}
-set abutted_ports          {lk_*}
 set slice_origin          [lindex $client_origin 0]
 set slice_width           [expr {475.0 / 8}]
 set macro_orients         {{u_bank} R0 {u_client} R0}
@@ -63,6 +62,11 @@ set scan_chains           {{clk 20} {clk 21} {clk 22} {reg_clk 23}}
 set max_fanout              24
 set place_density         0.55
 set setup_margin_ps       0
+
+# Routed wires load the nets more than the placement estimate, so electrical
+# repair aims below the slew and capacitance limits by these margins.
+set slew_margin_pct         20
+set cap_margin_pct          10
 
 # ----------------------------------------------------------------------------
 # Routing
