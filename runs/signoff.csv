@@ -1,0 +1,20 @@
+name,figure,value
+lmt_bank,bench_hotspot_lookups_per_cycle,1
+lmt_bank,bench_lookup_latency_cycles,9
+lmt_bank,bench_lookups_per_cycle,6.95
+lmt_bank,bench_permutation_lookups_per_cycle,8
+lmt_bank,bench_scrub_interval1_lookups_per_cycle,6.93
+lmt_bank,bench_update_beats_per_cycle,0.88
+lmt_bank,bench_visibility_bound_cycles,5
+lmt_bank,cell_area_um2,4292.94
+lmt_bank,core_area_um2,14093
+lmt_bank,die_area_um2,14219.3
+lmt_bank,excepted_endpoints,0
+lmt_bank,exceptions,1
+lmt_bank,hold_slack_ns,0.007648
+lmt_bank,period_ns,1
+lmt_bank,power_mw,29.1315
+lmt_bank,setup_slack_ns,0.002305
+lmt_bank,synth_cells,18515
+lmt_bank,timed_endpoints,30175
+lmt_bank,wire_length_um,171131
