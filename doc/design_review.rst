@@ -167,8 +167,9 @@ reset. Its findings and the fixes now in the plan and the interface document are
        sign-off run, stated in the tile's sign-off configuration, and a missing figure fails. Recorded
        figures: bank 29.94 mW, of which 23.35 mW in the SRAMs, and client 10.18 mW, at TT, estimates on the
        SRAM's typical-only view (plan, 7).
-     - Tile sign-off IR check with every partition loaded at its own run's power. A partition without a
-       figure fails it.
+     - Tile sign-off IR check with every partition loaded at its own run's power: 126.7 mW of the tile's
+       137.3 mW at TT (4 x 29.13 mW and 10.17 mW, run record Second Pass). A run without a partition's
+       figure was not tried.
    * - S3
      - A register write takes effect in the core, then ``reg_rst_n`` alone abandons it before the acknowledge.
        A requester that still holds ``csr_req`` after the reset has the same write started again, so it

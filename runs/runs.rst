@@ -38,6 +38,18 @@ tile     route repr  landing      -20.8    -268.0    -38.7    0                3
 tile     routed      landing      -83.9    -248.6    -60.5    0          0     3,779      tile_routed
 bank     routed      landing      +2.8     0         +2.9     0          0     4,217      partitions_routed
 bank     sign-off    landing      +2.8     0         +6.0     0          0     4,217      partitions_routed
+bank     placement   bb35fae      +14.8    0         +16.0                     3,732      second_pass
+bank     routed      bb35fae      +3.6     0         +2.4     0          0     4,293      second_pass
+bank     sign-off    bb35fae      +2.3     0         +7.6     0          0     4,293      second_pass
+client   routed      bb35fae      +19.7    0         -4.7     0          0     3,281      second_pass
+client   placement   bb35fae      +15.0    0         +38.8                     2,873      second_pass
+client   routed      bb35fae      +20.1    0         +2.8     0          0     3,312      second_pass
+tile     placement   bb35fae      -0.5     -0.5      +26.4                     3,879      second_pass
+tile     tree        bb35fae      +0.2     0         +6.5                      4,041      second_pass
+tile     global rte  bb35fae      -187.4   -15,325   -39.1    0                4,041      second_pass
+tile     route repr  bb35fae      -97.7    -22,711   +6.3     0                4,109      second_pass
+tile     routed      bb35fae      -150.0   -15,601   -38.7    0          0     4,109      second_pass
+tile     sign-off    bb35fae      -150.0             -10.2    0          0     4,109      second_pass
 ======== =========== ============ ======== ========= ======== ========== ===== ========== =====================
 
 The bank row of 126b03c is the placement that ``make ci`` ran on a clean clone of that commit, whose bank RTL,
@@ -52,6 +64,9 @@ stage uses parasitics extracted with the kit's rules, and the sign-off row is si
 that commit with the RTL and pop-budget changes of cde2be6's parent, and ``landing`` is the commit that lands this
 pass, with the 12 ps hold margin and the tile's clock trunks. The first bank row of ``landing`` is the build before the
 SRAM clock fix (runs/partitions_routed.rst); the last two are its rebuild.
+
+The rows of bb35fae are the second pass on the outline of plan 6.6 (``runs/second_pass.rst``). The first client
+row of bb35fae is its build on the 11.61 um strip, the second on 12.69 um.
 
 The commit named is the one whose RTL, constraints and flow the run used. The placement runs of d4ac161 ran on the
 flow scripts of that commit before a renamed variable and reworded comments, which change no command.

@@ -273,6 +273,17 @@ if {[llength $hardened_blocks] > 0} {
     dict set block_pins [$inst getName] [list [$inst findITerm clk] $latency]
   }
 
+  # A delay cell driving a partition's pin itself would see the partition's
+  # pin load and give it a slow edge, which lengthens the partition's own tree
+  # too. Every pin therefore gets a BUFx12 of its own first, and delay chains
+  # grow ahead of it.
+  dict for {name entry} $block_pins {
+    set iterm [lindex $entry 0]
+    insert_delay_chain [$iterm getNet] [list $iterm] 1 clkdrv_[string map {. _} $name] $::clock_trunk_buffer
+  }
+  global_connect
+  detailed_placement
+
   # register side of the split
   set block_nets {}
   dict for {name entry} $block_pins {
@@ -316,12 +327,9 @@ if {[llength $hardened_blocks] > 0} {
     puts "register tree delayed by $links delay cells behind [$split_net getName]"
   }
 
-  # Early blocks get a chain of delay cells at their clock pin. A delay cell
-  # driving the pin itself would see the block's pin load and give it a slow
-  # edge, which lengthens the block's own tree as well, so a strong buffer
-  # drives the pin and the chain grows ahead of it. The arrivals are measured
-  # again after each pass, since the estimate of a chain is coarse.
-  set block_drivers {}
+  # Early blocks get a chain of delay cells ahead of their pin's buffer. The
+  # arrivals are measured again after each pass, since the estimate of a chain
+  # is coarse.
   for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
     estimate_parasitics -placement
     set register_mean [mean_register_arrival clk]
@@ -334,10 +342,6 @@ if {[llength $hardened_blocks] > 0} {
         [expr {$arrival - $register_mean}] [expr {max($links, 0)}]]
       if {$links <= 0} continue
       set tag clkdly_[string map {. _} $name]_$pass
-      if {![dict exists $block_drivers $name]} {
-        insert_delay_chain [$iterm getNet] [list $iterm] 1 ${tag}_driver $::clock_trunk_buffer
-        dict set block_drivers $name 1
-      }
       set driver [driver_of [$iterm getNet]]
       set driver_input [$driver findITerm A]
       insert_delay_chain [$driver_input getNet] [list $driver_input] $links $tag
@@ -378,6 +382,7 @@ proc branch_arrivals {} {
     set root [lindex [nets_to_root [$inst findITerm $pin]] end]
     if {[llength [$root getBTerms]] == 0 || [[lindex [$root getBTerms] 0] getName] ne "clk"} continue
     set branch ""
+    set leaf   ""
     for {set depth 0} {$depth < 32 && $branch eq ""} {incr depth} {
       set driver ""
       foreach iterm [$net getITerms] {
@@ -386,11 +391,17 @@ proc branch_arrivals {} {
         }
       }
       if {$driver eq ""} break
+      if {$leaf eq ""} {
+        set leaf [$driver getName]
+      }
       if {[string match ICG* [[$driver getMaster] getName]] || [string match clkbuf_sram_* [$driver getName]]} {
         set branch [$driver getName]
       } else {
         set net [[$driver findITerm A] getNet]
       }
+    }
+    if {$branch eq "" && $::clock_balance_leaves} {
+      set branch $leaf
     }
     set arrival [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
     dict lappend arrivals $branch $arrival

@@ -25,3 +25,4 @@ set hold_margin_ps        12
 set clock_delay_buffer    BUFx2_ASAP7_75t_L
 set clock_balance_tolerance_ps 10
 set clock_balance_passes  3
+set clock_balance_leaves  0

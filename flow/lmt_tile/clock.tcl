@@ -28,3 +28,7 @@ set clock_chain_delay_ps  55
 set clock_delay_buffer    BUFx2_ASAP7_75t_L
 set clock_balance_tolerance_ps 10
 set clock_balance_passes  3
+
+# Ungated leaves are balanced as well, each as a branch of its own, because
+# the top's tree clocked the band's east end about 90 ps after its west end.
+set clock_balance_leaves  1

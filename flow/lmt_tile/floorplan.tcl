@@ -155,9 +155,10 @@ foreach pattern {u_core_reset.u_stage1 u_core_reset.u_stage2 table_ready_client$
 # south over everything and take up the partitions' M6 grid pins, and the M8
 # and M9 straps carry the supply. The cut pitches keep the stacked vias to the
 # spacing of the kit's rules.
-# The first M5 strap stands half a pitch in from the west edge, because its
-# M2 to M5 via stacks would otherwise short the M4 pins there.
-set m5_strap       {2.7 5.4 0.312}
+# The M5 straps stand on the client's strap grid (its origin plus 2.7 um),
+# because the lookup pins under the strip sit where the client's straps
+# leave room, and straps at 2.7 um shorted 110 of them. The first strap is
+# clear of the M4 pins on the west edge.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -167,7 +168,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 2.7
+set m5_offset [expr {fmod([lindex $client_origin 0] + 2.7, 5.4)}]
+add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset $m5_offset
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
 add_pdn_stripe  -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 4.0
