@@ -59,3 +59,7 @@ min = 6.0
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+max = 96530
