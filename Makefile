@@ -131,6 +131,9 @@ build/$(1)/4_groute.guide: build/$(1)/3_place.odb flow/lib/global_route.tcl
 build/$(1)/3_place.png: build/$(1)/3_place.odb flow/lib/image.py
 	$(PYTHON_EXE) flow/lib/image.py build/$(1)/3_place.def $$@ $(2)
 
+build/$(1)/routed.png: build/$(1)/final.odb flow/lib/image.py
+	$(PYTHON_EXE) flow/lib/image.py build/$(1)/final.def $$@ $(3)
+
 build/$(1)/abstract.inputs: build/$(1)/3_place.odb flow/lib/abstract.tcl \
     constraints/$(1).func.sdc FORCE
 	$$(hash_inputs)
@@ -140,7 +143,7 @@ build/$(1)/$(1).lef: build/$(1)/abstract.inputs
 
 build/$(1)/$(1).latency build/$(1)/$(1).lib: build/$(1)/$(1).lef
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-groute $(1)-image $(1)-abstract $(1)-check $(1)-early
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-groute $(1)-image $(1)-routed-image $(1)-abstract $(1)-check $(1)-early
 .PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views
 $(1)-cts:       build/$(1)/4_cts.odb
 $(1)-route:     build/$(1)/5_route.odb
@@ -152,6 +155,7 @@ $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-place:     build/$(1)/3_place.odb
 $(1)-groute:    build/$(1)/4_groute.guide
 $(1)-image:     build/$(1)/3_place.png
+$(1)-routed-image: build/$(1)/routed.png
 $(1)-abstract:  build/$(1)/$(1).lef
 
 $(1)-check: build/$(1)/3_place.odb
@@ -187,11 +191,12 @@ build/kit/asap7.lyt: $(KIT_DIR)/KLayout/asap7.lyt
 # Whole flow and checks
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place images check check-fails ci clean
+.PHONY: synth floorplan place images routed-images check check-fails ci clean
 synth:     $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))
 place:     $(addsuffix -place,$(LEVELS))
 images:    $(addsuffix -image,$(LEVELS))
+routed-images: $(addsuffix -routed-image,$(LEVELS))
 check:     $(addsuffix -check,$(LEVELS))
 
 # The floorplan check must reject a placed bank with a wrong SRAM orientation
