@@ -414,11 +414,19 @@ opcodes 0 to 4, the read of a read-modify-write and scrub reads. Reserved-opcode
 event. Each of the eight sub-banks raises at most one event in a cycle.
 
 CORRECTED_COUNT and UNCORRECTABLE_COUNT add every event of their kind, up to eight in one cycle, and saturate at
-0xFFFF. A write of 1 to CONTROL bit 0 sets both to 0. Events that reach the counters in the cycle of the clear
-are dropped. Every event after the clear's acknowledge is counted. LAST_UNCORRECTABLE holds the index of the
-latest uncorrectable event with bit 31 set. When several sub-banks report one in the same cycle, the one with the
-lowest global sub-bank number is recorded. CONTROL does not clear LAST_UNCORRECTABLE, and only a core reset
-does. A poisoned row is counted and recorded again at every read.
+0xFFFF. The event of a lookup reaches the counters and LAST_UNCORRECTABLE in the second ``clk`` cycle after its
+response is presented, and a register read samples them no earlier than 8 ``clk`` cycles after its ``csr_req``
+rises. A register read whose ``csr_req`` rises after a lookup's response therefore includes that lookup's event.
+
+A write of 1 to CONTROL bit 0 sets both counters to 0. The clear takes effect in the core domain no earlier than 8
+``clk`` cycles after its ``csr_req`` rises and before its acknowledge, and events that reach the counters in that
+cycle are dropped. The event of a lookup answered before ``csr_req`` of the clear rose is never counted after the
+clear, and every event of a read after the clear's acknowledge is counted. Events in between can be counted or
+lost.
+
+LAST_UNCORRECTABLE holds the index of the latest uncorrectable event with bit 31 set. When several sub-banks report
+one in the same cycle, the one with the lowest global sub-bank number is recorded. CONTROL does not clear
+LAST_UNCORRECTABLE, and only a core reset does. A poisoned row is counted and recorded again at every read.
 
 7. Scrubber
 ===========
@@ -514,8 +522,8 @@ free may differ between implementations and between runs, and a test must accept
      - ``csr_ack`` stays low. A request during core reset waits and completes after the reset. A transfer during
        register reset is abandoned, and its write took effect once or not at all. After a register reset a
        request is accepted only once ``csr_req`` has been sampled low (section 9.2).
-   * - CONTROL clear and error events in one cycle
-     - The events of that cycle can be counted or lost. Events after the write's acknowledge are counted.
+   * - CONTROL clear and error events
+     - Events between the rise of ``csr_req`` and the acknowledge can be counted or lost (section 6.3).
 
 9. Resets
 =========

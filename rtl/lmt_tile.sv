@@ -78,6 +78,9 @@ module lmt_tile
   logic [SUBBANKS-1:0]             err_corrected_q;
   logic [SUBBANKS-1:0]             err_uncorrectable_q;
   logic [SUBBANKS*ROW_W-1:0]       err_row_q;
+  logic [SUBBANKS-1:0]             err_corrected_mid;
+  logic [SUBBANKS-1:0]             err_uncorrectable_mid;
+  logic [SUBBANKS*ROW_W-1:0]       err_row_mid;
   logic [BANKS-1:0]                clear_done;
   logic [15:0]                     scrub_interval;
 
@@ -149,16 +152,23 @@ module lmt_tile
   end
 
   // The east bank lies about 480 um from the register block, so the banks'
-  // error reports are registered once in the band on the way.
+  // error reports are registered twice in the band on the way, once beside
+  // the banks and once halfway.
   always_ff @(posedge clk) begin
     if (!rst_n_local) begin
-      err_corrected_q     <= '0;
-      err_uncorrectable_q <= '0;
-      err_row_q           <= '0;
+      err_corrected_q       <= '0;
+      err_uncorrectable_q   <= '0;
+      err_row_q             <= '0;
+      err_corrected_mid     <= '0;
+      err_uncorrectable_mid <= '0;
+      err_row_mid           <= '0;
     end else begin
-      err_corrected_q     <= err_corrected;
-      err_uncorrectable_q <= err_uncorrectable;
-      err_row_q           <= err_row;
+      err_corrected_q       <= err_corrected;
+      err_uncorrectable_q   <= err_uncorrectable;
+      err_row_q             <= err_row;
+      err_corrected_mid     <= err_corrected_q;
+      err_uncorrectable_mid <= err_uncorrectable_q;
+      err_row_mid           <= err_row_q;
     end
   end
 
@@ -422,9 +432,9 @@ module lmt_tile
     .inject_wdata      (inject_wdata),
     .inject            (inject),
     .table_ready       (table_ready),
-    .err_corrected     (err_corrected_q),
-    .err_uncorrectable (err_uncorrectable_q),
-    .err_row           (err_row_q)
+    .err_corrected     (err_corrected_mid),
+    .err_uncorrectable (err_uncorrectable_mid),
+    .err_row           (err_row_mid)
   );
 
   // Top-level chains are stitched after synthesis.

@@ -24,7 +24,7 @@ the bank edge                  AND of flags from both sub-banks
 The pop's input budget at the bank moved from 300 to 250 ps, a constraint and not an RTL change, because the
 allocator's pop register in the top band is at most about 150 um from any bank.
 
-Three changes followed the freeze, each for the reason given in the table below.
+Four changes followed the freeze, each for the reason given in the table below.
 
 ============================== ============================================= ====================================
 Change                         Reason                                        Effect at the ports
@@ -39,7 +39,21 @@ register port takes a request  second review of the plan, case 3: a write    a r
 only after ``csr_req`` was     cut by a register reset was executed again     reset is not accepted until
 seen low after a register      when ``csr_req`` stayed high through it        ``csr_req`` falls (interface 9.2)
 reset (``lmt_csr_port``)
+error events registered a      sign-off setup -150.0 ps at SS on the second  counters and LAST_UNCORRECTABLE
+second time, halfway along     pass, from ``err_uncorrectable_q[6]`` under   take an event in the second cycle
+the band (``lmt_tile``)        ``u_bank3`` to                                after its response (interface 6.3)
+                               ``u_regs.u_file.uncorrectable_index``, still
+                               about 480 um in one cycle
 ============================== ============================================= ====================================
+
+After the second stage the bench ran all 9 tests to BENCH PASS with the figures of the freeze, and the four-state
+check passed. The bench model needed no change, because it reads the counters only after its traffic has drained.
+The ``registers`` run now also clears the counters while two clients read a corrected and an uncorrectable word in
+every cycle, and reads them as soon as the last response is out. The counts fell inside the window that the
+interface gives (CORRECTED_COUNT 45 against 39 to 53, UNCORRECTABLE_COUNT 50 against 41 to 59). Two planted
+faults, a clear held until the next register transfer and events delayed by 16 cycles, are each rejected by that
+check (``bench_clear_held`` and ``bench_events_late`` under ``make bench-fails``). The routed timing of the change
+is not yet known, because the tile has not been rebuilt.
 
 2. Verification at the Freeze
 =============================

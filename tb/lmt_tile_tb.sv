@@ -194,6 +194,7 @@ module lmt_tile_tb;
     int         client;
     int         index;
     longint     accepted;
+    longint     answered;
     logic [7:0] status;
     entry_t     entry;
   } observation_t;
@@ -307,6 +308,7 @@ module lmt_tile_tb;
       note.client   = c;
       note.index    = request.index;
       note.accepted = request.accepted;
+      note.answered = cycle;
       note.status   = seen.status;
       note.entry    = seen.entry;
       observations.push_back(note);
@@ -685,6 +687,8 @@ module lmt_tile_tb;
   longint      csr_acks;
   logic [31:0] csr_result [int];
   bit          csr_dropped [int];
+  longint      csr_raised_at [int];
+  longint      csr_completed_at [int];
 
   initial begin
     csr_busy           = 1'b0;
@@ -737,16 +741,18 @@ module lmt_tile_tb;
           fail($sformatf("csr_rdata %08h on the acknowledge of a write to %04h", csr_rdata, csr_current.address));
         regs.write(csr_current.address, csr_current.data);
       end
-      csr_dropped[csr_current.ticket] = 1'b0;
-      csr_result[csr_current.ticket]  = csr_rdata;
+      csr_dropped[csr_current.ticket]      = 1'b0;
+      csr_result[csr_current.ticket]       = csr_rdata;
+      csr_completed_at[csr_current.ticket] = cycle;
       csr_finished++;
       csr_busy = 1'b0;
     end
 
     if (!csr_busy && csr_queue.size() != 0 && reg_rst_n && (!was_high || csr_back_to_back)) begin
-      op             = csr_queue.pop_front();
-      csr_current    = op;
-      csr_busy       = 1'b1;
+      op                       = csr_queue.pop_front();
+      csr_current              = op;
+      csr_busy                 = 1'b1;
+      csr_raised_at[op.ticket] = cycle;
       csr_req_raised <= 1'b1;
       csr_we         <= op.write;
       csr_addr       <= op.address;
@@ -1495,6 +1501,7 @@ module lmt_tile_tb;
       check_registers("after CONTROL written with bit 0 clear");
       csr_write(ADDR_CONTROL, 32'h1);
       check_registers("after the counter clear");
+      clear_under_traffic(weak_index, bad_index);
 
       // Both counters saturate: a corrected word in the even sub-banks and
       // an uncorrectable one in the odd, read by every client in every cycle
@@ -1521,6 +1528,73 @@ module lmt_tile_tb;
       check_registers("after both error counters saturated");
       csr_write(ADDR_CONTROL, 32'h1);
       check_registers("after clearing saturated counters");
+    endtask
+
+    // Two clients read a corrected and an uncorrectable word in every cycle,
+    // stop while csr_req of a CONTROL clear is high and go on after its
+    // acknowledge. Events of lookups answered before csr_req rose must be
+    // gone and those of lookups accepted after the acknowledge counted. The
+    // counters are read as soon as the last response is out.
+    static task automatic clear_under_traffic(logic [11:0] weak_index, logic [11:0] bad_index);
+      logic [31:0] count [2];
+      int          low [2];
+      int          high [2];
+      int          kind;
+      int          ticket;
+      longint      raised;
+      longint      completed;
+      logic [31:0] data;
+      bit          done;
+      string       names [2];
+      names = '{"CORRECTED_COUNT", "UNCORRECTABLE_COUNT"};
+      gen_list.delete();
+      gen_list.push_back(weak_index);
+      gen_list.push_back(bad_index);
+      gen_clients = 8'h03;
+      gen_rate    = 100;
+      gen_mode    = GEN_LIST;
+      observe     = 1'b1;
+      observations.delete();
+      wait_cycles(40);
+
+      ticket = csr_issue(1'b1, ADDR_CONTROL, 32'h1);
+      while (!csr_req)
+        @(negedge clk);
+      gen_mode = GEN_IDLE;
+      csr_wait(ticket, data, done);
+      gen_mode = GEN_LIST;
+      wait_cycles(40);
+      gen_mode = GEN_IDLE;
+      wait_lookups();
+      csr_read(ADDR_CORRECTED, count[0]);
+      csr_read(ADDR_UNCORRECTABLE, count[1]);
+      observe     = 1'b0;
+      gen_clients = 8'hFF;
+      gen_list.delete();
+
+      raised    = csr_raised_at[ticket];
+      completed = csr_completed_at[ticket];
+      low       = '{0, 0};
+      high      = '{0, 0};
+      foreach (observations[n]) begin
+        kind = (observations[n].status == STATUS_CORRECTED) ? 0 : 1;
+        if (observations[n].answered >= raised)
+          high[kind]++;
+        if (observations[n].accepted >= completed)
+          low[kind]++;
+      end
+      $display("counter clear under traffic: csr_req rose in cycle %0d, acknowledged in %0d, %0d lookups; CORRECTED_COUNT %0d (%0d to %0d), UNCORRECTABLE_COUNT %0d (%0d to %0d)",
+               raised, completed, observations.size(), count[0], low[0], high[0], count[1], low[1], high[1]);
+      for (int k = 0; k < 2; k++) begin
+        if (count[k] < low[k] || count[k] > high[k])
+          fail($sformatf("counter clear under traffic: %s reads %0d, expected %0d to %0d (lookups accepted after the acknowledge to lookups answered after csr_req rose)",
+                         names[k], count[k], low[k], high[k]));
+        if (low[k] < 20)
+          fail($sformatf("counter clear under traffic: only %0d lookups for %s after the acknowledge", low[k], names[k]));
+      end
+      regs.corrected     = count[0][15:0];
+      regs.uncorrectable = count[1][15:0];
+      check_registers("after a counter clear under traffic");
     endtask
 
     // Holds the directed lookups of every client until the matching updates

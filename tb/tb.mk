@@ -76,6 +76,8 @@ bench-fails: $(TB_CELLS) $(TB_BENCH) tb/tb.mk
 	$(call bench_case,bench_update_head_hit,scrub_hazard,sub-bank [0-7] row [0-9]*: status 01$(comma) scrub write-back cancelled)
 	$(call bench_case,bench_update_tail_hit,scrub_hazard,sub-bank [0-7] row [0-9]*: status 01 after overdue scrub reads)
 	$(call bench_case,bench_csr_held_request,resets_reg,INJECT write held high through a register-port reset [0-9]* cycles after csr_req rose$(comma) acknowledged: 2 table writes)
+	$(call bench_case,bench_clear_held,registers,counter clear under traffic: [A-Z_]* reads)
+	$(call bench_case,bench_events_late,registers,counter clear under traffic: [A-Z_]* reads)
 
 # ============================================================================
 # Four-state check (Icarus)
