@@ -391,17 +391,16 @@ bank cell area, final netlist             4,638.2 um²       x 22,000 / 20,000
 bank area for cells at 54%                8,589.2 um²       4,638.2 / 0.54
 bank partition area                       14,207.1 um²      8,589.2 + 4 x 16.72 x 84
 bank outline                              116 x 122.58 um   454 rows of 0.27 um, south band 38.6 um
-client routed cell area                   3,281.4 um²       22,195 cells on the 11.61 um strip, with a copy
-                                                            of the seed folds in each port
-client core at 58%                        5,657.6 um²       3,281.4 / 0.58
-client core height                        12.15 um          45 rows over 475 um, 5,771 um²
-client outline                            475 x 12.69 um    core plus one row at each edge
+client cell area with its spine           3,184.1 um²       20,813 cells at global route, clock spine
+client core at 58%                        5,489.8 um²       3,184.1 / 0.58
+client core height                        11.34 um          42 rows over 475 um, 5,386.5 um²
+client outline                            475 x 11.88 um    core plus one row at each edge
 port buffer rows                          2.7 um            the lowest row, five rows of lookup port
                                                             buffers and the strip's 1.08 um halo
 guides across the keep-out column         1,212             M2 611, M4 402, M6 199 at x = 150 um
 tracks across the column, 73.3 um band    4,706             64.2 per um of band height
-top band                                  58.5 um           about 3,760 tracks, 33% used at the column
-tile outline                              490 x 197 um      2.7 + 12.69 + 58.49 + 122.58 + 0.54, 2.49:1
+top band                                  59.3 um           about 3,800 tracks, 33% used at the column
+tile outline                              490 x 197 um      2.7 + 11.88 + 59.30 + 122.58 + 0.54, 2.49:1
 channels between banks                    6 um              bank pitch 122 um
 ========================================= ================= ==============================================
 
@@ -409,9 +408,13 @@ The measured crossing needs far fewer tracks than the first estimate of 1,800 si
 to the bank row, 1.7 um to the client strip and 2.7 um to the lookup ports' buffers, and the tile keeps its 490 x
 197 um. The outline first proposed a strip of 11.61 um from the client's first routed area (20,612 cells). Routed
 on it with the seed copies, the client reached 62.4%, so the strip became 12.69 um, on which the client routed at
-57.4% (run record Second Pass). Sign-off asks for a wire and a buffer of the tile's own on every lookup port, so
-the strip no longer abuts the south edge. The die areas are 14,219.3 um² for the bank partition (116 x 122.58
-um), 6,027.8 um² for the client partition (475 x 12.69 um) and 96,530 um² for the tile.
+57.4% (run record Second Pass), under the 58% of the specification. The client's own clock spine (section 9.3)
+then took 1,840 cells out of its tree and hold repair, and on 12.42 um the client reached only 56.2% at global
+route. The strip is therefore settled at 11.88 um, 42 rows of core, on which the client stood at 59.1% at global
+route (run record Third Pass). This height is frozen for both revisions, since the final revision adds no logic
+to the client. Sign-off asks for a wire and a buffer of the tile's own on every lookup port, so the strip does
+not abut the south edge. The die areas are 14,219.3 um² for the bank partition (116 x 122.58 um), 5,643.0 um² for
+the client partition (475 x 11.88 um) and 96,530 um² for the tile.
 
 7. Power
 ========
@@ -429,6 +432,16 @@ tile           3.0%         sum of the two
 ============== ============ =============================================================
 
 The M5 straps over each SRAM join its M4 supply pins.
+
+The top's straps are 0.544 um wide on M7 at a pitch of 5.4 um and 1.6 um wide on M8 and M9 at 10.8 and 21.6 um.
+A partition's current reaches its M6 grid pins only through the M7 straps above it, and the drop of the top is
+set by how densely M7 and M8 stand over the partitions, not by M9. The sign-off analysis feeds each partition's
+whole current into the grid near the partition's middle and its west end, so the client strip, with its 10 mW
+under three M6 pairs, is where the drop peaks. With M7 at 10.8 um and M8 at 21.6 um, the routed tile of the second
+pass dropped 2.54% (VDD) and 2.44% (VSS) there. The same analysis on the third pass's floorplan, with the
+partitions loaded at their powers and no top cells, gave 2.52% with the old pitches, 1.01% with M7 at 5.4 um and
+0.85% with M8 at 10.8 um as well (VSS 0.81% with M7 alone). Signals use under 1% of M7 in the tile, so the denser
+straps cost no routing.
 
 Each level's analysis loads its own grid with all the power that flows through it. A partition's sign-off run
 loads its cells and SRAMs, each SRAM with its own power and the 3 mW that the specification counts, and takes its
@@ -626,29 +639,54 @@ cells are kept out of the chains. Chains are stitched after synthesis, and the c
 ---------------
 
 Each level builds its own tree after placement (``flow/lib/cts.tcl``, settings in ``flow/LEVEL/clock.tcl``). The
-tree uses LVT buffers (BUFx4, BUFx8, BUFx12) and is estimated on M5, whose resistance is about a third of the
-platform's default for clock wires. Leaf clusters are at most 40 um across in the partitions and 30 um in the
-tile, and long clock wires are buffered after the builder, because the tile's wide leaves gave 213 ps of clock
-slew at TT against the 60 ps limit. Three steps follow the tree builder.
+trees use LVT buffers (BUFx4, BUFx8, BUFx12) and are estimated on M5, whose resistance is about a third of the
+platform's default for clock wires.
 
-* SRAM clock pins are taken off the clock net before the tree is built, because the builder would otherwise give
-  the SRAMs a macro tree of their own, clocked well before the registers that they talk to. Each SRAM then gets a
-  twin of its nearest leaf buffer, driven from the same net, so that it is clocked with the registers of that leaf.
-* Gated branches are balanced. The builder puts a gate with a shallow subtree up to 40 ps before the mean
-  register arrival and one with a deep subtree as much after it. In three passes, each branch whose registers'
-  mean arrival is more than 10 ps early gets a delay buffer ahead of its gate, and each late one a stronger gate.
-* At the tile, the partitions' registers are clocked later than their clock pins by their own mean insertion
-  delay, which their timing views contain. The top's register tree is delayed by a chain of delay cells behind
-  the point where it leaves the partitions' tree, until its mean arrival equals the latest partition's registers,
-  and an early partition gets a chain at its pin. A BUFx12 drives each partition's pin, and the chain grows ahead
-  of it, because a delay cell driving the pin itself gave a 155 ps edge there, which slowed the partition's own
-  tree too. The flat timing of the first routed tile put three banks 125 ps and the client 80 ps after the top's
-  registers at SS for that reason (run record Flat Timing). The arrivals are measured again after each chain, in
-  up to three passes.
+The bank partition uses the stock tree builder with leaf clusters of at most 40 um. Its SRAM clock pins are taken
+off the clock net before the tree is built, because the builder would otherwise give the SRAMs a macro tree of
+their own, clocked well before the registers that they talk to. Each SRAM then gets a twin of its nearest
+ungated leaf buffer, driven from the same net.
+
+The client strip and the tile's band are long and narrow, and there the stock builder clocked one end up to 54 ps
+(client) and 90 ps (tile) after the other, because its first levels ran longer wires to one side and its leaf
+nets reached 160 um. Both therefore have a spine of their own design (``flow/lib/spine.tcl``).
+
+* The clock port feeds a trunk of BUFx12 buffers, at most 60 um apart, to the middle of the long axis.
+* From there a binary tree of BUFx12 buffers runs along the axis to 16 taps, evenly spaced. Both halves of every
+  branch have the same buffers and the same length of wire, so every tap is reached at the same time.
+* Each tap drives, for the registers of its stretch, a fixed depth of one mid buffer (BUFx12, at most six leaf
+  buffers) and one leaf buffer (BUFx8, at most 24 registers). The leaf clusters come from halving the stretch's
+  registers at the median of their longer side until each fits.
+* Clock gates hang on the taps. The stock builder adds the tree below each gate and the tree of ``reg_clk``.
+* Gated branches and leaves whose mean arrival is more than 10 ps early get a delay buffer ahead of them, and a
+  late gate a stronger cell, in three passes.
+
+The spines' figures are given below. Arrivals are at SS from the sign-off runs' parasitics unless marked.
+
+============ ============ ============ =============== ============ ============= =========================
+Level        Spine row    Tap pitch    Taps in use     Mean arrival Spread        Run
+============ ============ ============ =============== ============ ============= =========================
+client       5.94 um      29.7 um      16              343.9 ps     324.5-376.6   target check, third pass
+tile band    57.0 um      30.6 um      14              639 ps       622-674       clock tree stage, estimate
+============ ============ ============ =============== ============ ============= =========================
+
+The tile's spine runs at y = 57 um, between the monitor keep-out and the bank row, from a trunk of five buffers
+that leaves the west clock port along the band. Its root gets a BUFx12 of its own, so that the registers' delay
+chain has a single load beside it.
+
+At the tile, the partitions' registers are clocked later than their clock pins by their own mean insertion
+delay, which their timing views contain (bank 250.7 ps, client 334.9 ps at SS). Each partition pin is reached by
+a branch of BUFx12 buffers from the trunk's end at the band's middle, and the farthest pins (``u_bank0`` and
+``u_bank3``, about 200 um from the middle) set the time at which the top's registers must be clocked. The band's
+spine is delayed behind the trunk's end by one HB4 delay cell until its mean arrival reaches the latest
+partition's registers, and each earlier partition gets a chain of delay cells ahead of the BUFx12 that drives its
+pin. The arrivals are measured again after each chain, in up to three passes. The delay cells come in steps of
+about 55 ps, so the partitions' registers end 11 to 29 ps after the band's mean in the clock-tree stage of the
+third pass.
 
 The constraints are then read again, so that the port budgets count from the registers' mean arrival, and timing is
-repaired at SS for setup and at SS and FF for hold, with 6 ps of hold margin beyond the 8 ps uncertainty. The
-measured insertion delay and skew of each level are given in the run records and the README.
+repaired at SS for setup and at SS and FF for hold. The measured insertion delay and skew of each level are given
+in the run records and the README.
 
 9.4 Resets
 ----------

@@ -15,126 +15,8 @@ set block [ord::get_db_block]
 source flow/$level/clock.tcl
 
 # ----------------------------------------------------------------------------
-# Tree
+# Clock net helpers
 # ----------------------------------------------------------------------------
-
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well before the registers that they talk to. Their clock pins leave the
-# clock net here and join the register tree afterwards.
-set sram_master [file rootname [file tail $sram_lef]]
-set sram_pins   {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} continue
-  set iterm [$inst findITerm $sram_clock_pin]
-  lappend sram_pins $iterm
-  $iterm disconnect
-}
-
-# The hardened blocks' clock pins leave the net too, since the tree builder
-# would give them a macro tree with unbuffered wires across the tile and hold
-# the register tree back to match it. Each gets a trunk of its own later.
-set block_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $hardened_blocks} continue
-  set iterm [$inst findITerm clk]
-  dict set block_clock_pins [$inst getName] [list $iterm [$iterm getNet]]
-  $iterm disconnect
-}
-
-set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_max_diameter $clock_cluster_diameter_um
-repair_clock_nets
-
-# ----------------------------------------------------------------------------
-# SRAM clock pins
-# ----------------------------------------------------------------------------
-
-# Each SRAM gets a buffer of its own, a twin of the nearest leaf buffer
-# placed beside it and driven from the same net, so that the SRAM is clocked
-# with the registers of that leaf.
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set sinks  0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(S?DFF|SDF)} [$master getName]]} {
-      incr sinks
-    }
-  }
-  if {$driver eq "" || $sinks == 0 || [[$driver getMaster] getName] ni $clock_buffers} continue
-
-  # The SRAMs take the free-running clock, so a leaf behind a clock gate is
-  # no candidate.
-  set gated 0
-  set up    [[$driver findITerm A] getNet]
-  for {set depth 0} {$depth < 64 && $up ne "NULL"} {incr depth} {
-    set source ""
-    foreach iterm [$up getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set source [$iterm getInst]
-      }
-    }
-    if {$source eq ""} break
-    if {[string match ICG* [[$source getMaster] getName]]} {
-      set gated 1
-      break
-    }
-    set up [[$source findITerm A] getNet]
-  }
-  if {!$gated} {
-    lappend leaves $driver
-  }
-}
-stop_on [expr {[llength $sram_pins] > 0 && [llength $leaves] == 0}] "no leaf buffer for the SRAM clocks"
-
-set index 0
-foreach iterm $sram_pins {
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest  ""
-  set distance 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $d < $distance} {
-      set nearest  $leaf
-      set distance $d
-    }
-  }
-  set master [$nearest getMaster]
-  set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
-  set net    [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation {*}[$nearest getLocation]
-  $buffer setPlacementStatus PLACED
-  puts [format "SRAM clock: %s from %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] \
-    [ord::dbu_to_microns $distance]]
-  incr index
-}
-global_connect
-detailed_placement
-
-# ----------------------------------------------------------------------------
-# Hardened blocks
-# ----------------------------------------------------------------------------
-
-# A hardened block clocks its registers later than its clock pin by its own
-# mean insertion delay, which its timing view holds and its .latency file
-# states. The top's registers must meet the blocks' registers at the same
-# time, so the register tree is delayed behind the point where it leaves the
-# blocks' tree, by a chain of delay cells, until its mean arrival equals the
-# latest block's. A block that is then early gets a chain at its own pin.
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -242,16 +124,148 @@ proc box_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers that they talk to. Their clock pins leave the
+# clock net here and join the register tree afterwards.
+set sram_master [file rootname [file tail $sram_lef]]
+set sram_pins   {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set iterm [$inst findITerm $sram_clock_pin]
+  lappend sram_pins $iterm
+  $iterm disconnect
+}
+
+# The hardened blocks' clock pins leave the net too, since the tree builder
+# would give them a macro tree with unbuffered wires across the tile and hold
+# the register tree back to match it. Each gets a trunk of its own later.
+set block_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $hardened_blocks} continue
+  set iterm [$inst findITerm clk]
+  dict set block_clock_pins [$inst getName] [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+
+set_wire_rc -clock -layer $clock_wire_layer
+if {[info exists clock_spine_levels]} {
+  source flow/lib/spine.tcl
+} else {
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_max_diameter $clock_cluster_diameter_um
+  repair_clock_nets
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# Each SRAM gets a buffer of its own, a twin of the nearest leaf buffer
+# placed beside it and driven from the same net, so that the SRAM is clocked
+# with the registers of that leaf.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks  0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(S?DFF|SDF)} [$master getName]]} {
+      incr sinks
+    }
+  }
+  if {$driver eq "" || $sinks == 0 || [[$driver getMaster] getName] ni $clock_buffers} continue
+
+  # The SRAMs take the free-running clock, so a leaf behind a clock gate is
+  # no candidate.
+  set gated 0
+  set up    [[$driver findITerm A] getNet]
+  for {set depth 0} {$depth < 64 && $up ne "NULL"} {incr depth} {
+    set source ""
+    foreach iterm [$up getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq ""} break
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      set gated 1
+      break
+    }
+    set up [[$source findITerm A] getNet]
+  }
+  if {!$gated} {
+    lappend leaves $driver
+  }
+}
+stop_on [expr {[llength $sram_pins] > 0 && [llength $leaves] == 0}] "no leaf buffer for the SRAM clocks"
+
+set index 0
+foreach iterm $sram_pins {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest  ""
+  set distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $d < $distance} {
+      set nearest  $leaf
+      set distance $d
+    }
+  }
+  set master [$nearest getMaster]
+  set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
+  set net    [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM clock: %s from %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] \
+    [ord::dbu_to_microns $distance]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Hardened blocks
+# ----------------------------------------------------------------------------
+
+# A hardened block clocks its registers later than its clock pin by its own
+# mean insertion delay, which its timing view holds and its .latency file
+# states. The top's registers must meet the blocks' registers at the same
+# time, so the register tree is delayed behind the point where it leaves the
+# blocks' tree, by a chain of delay cells, until its mean arrival equals the
+# latest block's. A block that is then early gets a chain at its own pin.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
 if {[dict size $block_clock_pins] > 0} {
-  set source [lindex [dict get $block_clock_pins [lindex [dict keys $block_clock_pins] 0]] 1]
-  set port   [box_center [[$block findBTerm [$source getName]] getBBox]]
-  set middle [list [expr {[[$block getDieArea] xMax] / 2}] [lindex $port 1]]
-  set loads  [lmap iterm [$source getITerms] {set iterm}]
-  set trunk  [buffer_chain $source $port $middle trunk]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $trunk
-    [$iterm getInst] setLocation {*}$middle
+  if {[info exists spine_root]} {
+    # the blocks' branches leave the spine's root
+    set trunk  $spine_root
+    set middle [box_center [[driver_of $trunk] getBBox]]
+  } else {
+    set source [lindex [dict get $block_clock_pins [lindex [dict keys $block_clock_pins] 0]] 1]
+    set port   [box_center [[$block findBTerm [$source getName]] getBBox]]
+    set middle [list [expr {[[$block getDieArea] xMax] / 2}] [lindex $port 1]]
+    set loads  [lmap iterm [$source getITerms] {set iterm}]
+    set trunk  [buffer_chain $source $port $middle trunk]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $trunk
+      [$iterm getInst] setLocation {*}$middle
+    }
   }
   dict for {name entry} $block_clock_pins {
     set iterm [lindex $entry 0]

@@ -23,7 +23,8 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Grid pins are the M6 straps, which the top joins from M7.
+# Grid pins are the M6 straps, which the top joins from M7. Their pitch of
+# 5.1 um fits three pairs into the 11.34 um core.
 # The first M5 strap stands half a pitch in from the west edge, because its
 # M2 to M5 via stacks would otherwise short the M4 pins there.
 set m5_strap       {2.7 5.4 0.312}
@@ -37,7 +38,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.1 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

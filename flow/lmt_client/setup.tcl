@@ -24,7 +24,7 @@ set asynchronous_inputs   {}
 # ----------------------------------------------------------------------------
 
 set die_width             475.0
-set die_height            12.69
+set die_height            11.88
 set core_margin           0.27
 set min_routing_layer     M2
 set max_routing_layer     M6
@@ -67,3 +67,9 @@ set cap_margin_pct          10
 # ----------------------------------------------------------------------------
 
 set route_adjustment      0.25
+
+# ----------------------------------------------------------------------------
+# Change orders on the routed database
+# ----------------------------------------------------------------------------
+
+set eco_rounds            0

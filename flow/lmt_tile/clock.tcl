@@ -8,8 +8,22 @@ set clock_root_buffer     BUFx12_ASAP7_75t_L
 set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_clock_pin        clk
 
-# Leaf clusters are kept small, because wide ones left leaf wires whose
-# slew passed the clock-pin limit of 60 ps at TT.
+# The stock builder's tree clocked the band's east end about 90 ps after
+# its west end, because its first levels ran longer wires to the east. The
+# band has a spine of its own instead: a trunk from the west port to the
+# band's middle at y = 57 um, above the monitor keep-out, and 16 taps
+# 30.6 um apart, each with mid and leaf buffers. The stock builder adds the
+# trees below the clock gates and the register clock's tree.
+set clock_ports           {clk reg_clk}
+set clock_spine_levels    4
+set clock_spine_span      {0.0 490.0}
+set clock_spine_y         57.0
+set clock_spine_segment_um 60
+set clock_spine_buffer    BUFx12_ASAP7_75t_L
+set clock_mid_buffer      BUFx12_ASAP7_75t_L
+set clock_leaf_buffer     BUFx8_ASAP7_75t_L
+set clock_leaf_sinks      24
+set clock_mid_fanout      6
 set clock_cluster_diameter_um 30
 set hold_margin_ps        6
 
@@ -29,6 +43,6 @@ set clock_delay_buffer    BUFx2_ASAP7_75t_L
 set clock_balance_tolerance_ps 10
 set clock_balance_passes  3
 
-# Ungated leaves are balanced as well, each as a branch of its own, because
-# the top's tree clocked the band's east end about 90 ps after its west end.
+# Leaves are balanced too, each as a branch of its own, since the taps'
+# stretches hold from 5 to 660 registers.
 set clock_balance_leaves  1

@@ -159,6 +159,10 @@ foreach pattern {u_core_reset.u_stage1 u_core_reset.u_stage2 table_ready_client$
 # because the lookup pins under the strip sit where the client's straps
 # leave room, and straps at 2.7 um shorted 110 of them. The first strap is
 # clear of the M4 pins on the west edge.
+# M7 and M8 straps stand at half the pitch of the partitions' grids, because
+# the partitions' current enters their M6 pins through M7 only: at 10.8 and
+# 21.6 um the drop reached 2.5% at the client strip, at 5.4 and 10.8 um it
+# was 0.85% on the same floorplan. Signals use under 1% of M7 here.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -171,8 +175,8 @@ add_pdn_stripe  -grid core -layer M2 -width 0.018 -followpins
 set m5_offset [expr {fmod([lindex $client_origin 0] + 2.7, 5.4)}]
 add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset $m5_offset
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe  -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 4.0
+add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4  -offset 2.0
+add_pdn_stripe  -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 10.8 -offset 4.0
 add_pdn_stripe  -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -73,3 +73,12 @@ set cap_margin_pct          10
 # ----------------------------------------------------------------------------
 
 set route_adjustment      0.25
+
+# ----------------------------------------------------------------------------
+# Change orders on the routed database
+# ----------------------------------------------------------------------------
+
+# One round repairs what extraction shows after the detailed route: slew
+# against the limit itself, hold and setup as at placement.
+set eco_rounds            1
+set eco_slew_margin_pct   5

@@ -1,0 +1,117 @@
+# ============================================================================
+# eco.tcl : repair rounds on the routed database
+# ============================================================================
+
+source flow/lib/openroad.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/$level/clock.tcl
+
+read_views {SS FF}
+read_db $build_dir/5_route.odb
+set block [ord::get_db_block]
+
+# A level without repair rounds passes its routed database on unchanged.
+if {$eco_rounds == 0} {
+  write_db $build_dir/5_eco.odb
+  exit
+}
+
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+set_estimates
+define_process_corner -ext_model_index 0 X
+
+source flow/$level/eco.tcl
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+
+# Each round repairs on extracted parasitics, moves only new and resized
+# cells, and routes again the nets whose pins changed. Unchanged cells are
+# locked through the legalization.
+proc cell_places {} {
+  set shapes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set shapes [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+  }
+  return $shapes
+}
+
+# Extracted wires load both corners, through a SPEF of the round.
+proc load_extraction {name} {
+  global kit_dir build_dir
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  load_extraction 5_eco_before_$round
+  report_stage 5_eco_before_$round
+
+  remove_fillers
+  set before [cell_places]
+  set fixed  {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend fixed $inst
+    }
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin_pct -cap_margin $cap_margin_pct
+  repair_timing -hold -hold_margin $hold_margin_ps
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+
+  foreach inst $fixed {
+    if {[dict exists $before [$inst getName]] &&
+        [dict get $before [$inst getName]] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # nets that touch a new, moved or resized cell lose their wires
+  set rerouted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+  }
+  puts "change order round $round: $rerouted nets lose their wires"
+  global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion_$round.rpt
+
+  set fill_masters {}
+  foreach flavour {R L SL} {
+    foreach cell $fill_cells {
+      lappend fill_masters [regsub {_R$} $cell _$flavour]
+    }
+  }
+  filler_placement $fill_masters
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $build_dir/5_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  puts "routing violations after round $round: [detailed_route_num_drvs]"
+}
+
+load_extraction 5_eco
+report_stage 5_eco
+write_db $build_dir/5_eco.odb
