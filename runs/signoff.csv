@@ -18,3 +18,22 @@ lmt_bank,setup_slack_ns,0.002305
 lmt_bank,synth_cells,18515
 lmt_bank,timed_endpoints,30175
 lmt_bank,wire_length_um,171131
+lmt_client,bench_hotspot_lookups_per_cycle,1
+lmt_client,bench_lookup_latency_cycles,9
+lmt_client,bench_lookups_per_cycle,6.95
+lmt_client,bench_permutation_lookups_per_cycle,8
+lmt_client,bench_scrub_interval1_lookups_per_cycle,6.93
+lmt_client,bench_update_beats_per_cycle,0.88
+lmt_client,bench_visibility_bound_cycles,5
+lmt_client,cell_area_um2,3184.07
+lmt_client,core_area_um2,5386.32
+lmt_client,die_area_um2,5643
+lmt_client,excepted_endpoints,0
+lmt_client,exceptions,1
+lmt_client,hold_slack_ns,0.006054
+lmt_client,period_ns,1
+lmt_client,power_mw,10.0001
+lmt_client,setup_slack_ns,0.019256
+lmt_client,synth_cells,14880
+lmt_client,timed_endpoints,22613
+lmt_client,wire_length_um,97708.5

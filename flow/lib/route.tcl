@@ -28,12 +28,21 @@ report_stage 5_1_groute
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-global_route -start_incremental
+# At the tile the incremental router stopped inside the setup repair with an
+# edge usage under zero (GRT-0229), so there the repair runs on the global
+# route's parasitics alone and the whole design is routed again after it.
+if {$route_incremental} {
+  global_route -start_incremental
+}
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_groute_congestion_repair.rpt
+if {$route_incremental} {
+  global_route -end_incremental -congestion_report_file $build_dir/5_groute_congestion_repair.rpt
+} else {
+  global_route -congestion_report_file $build_dir/5_groute_congestion_repair.rpt -congestion_iterations 50
+}
 estimate_parasitics -global_routing
 report_stage 5_2_repair
 

@@ -148,6 +148,64 @@ foreach pattern {u_core_reset.u_stage1 u_core_reset.u_stage2 table_ready_client$
 }
 
 # ----------------------------------------------------------------------------
+# Error event stage
+# ----------------------------------------------------------------------------
+
+# The error events' second register stage is fixed halfway between the east
+# bank and the register block, since the placer left it beside its first
+# stage under the banks and the path to the register file kept its 480 um.
+# The registers fill rows eastward from the site, a few microns each.
+lassign $error_stage_site stage_x stage_y
+set stage_rows {}
+foreach row [$block getRows] {
+  set bounds [$row getBBox]
+  if {[$bounds xMin] > [ord::microns_to_dbu $stage_x] || [$bounds xMax] < [ord::microns_to_dbu $stage_x]} continue
+  if {[ord::dbu_to_microns [$bounds yMin]] < $stage_y} continue
+  lappend stage_rows [list [$bounds yMin] $row]
+}
+set stage_rows [lmap entry [lsort -integer -index 0 $stage_rows] {lindex $entry 1}]
+set stage_insts [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[regexp {^err_.*_mid} [$inst getName]] ? $inst : [continue]}}]]
+stop_on [expr {[llength $stage_insts] == 0}] "no error stage registers err_*_mid"
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    lappend taken [$inst getBBox]
+  }
+}
+proc site_taken {boxes x y width} {
+  foreach box $boxes {
+    if {[$box yMin] <= $y && [$box yMax] > $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
+      return [$box xMax]
+    }
+  }
+  return ""
+}
+set row_index 0
+set row_start [expr {[ord::microns_to_dbu $stage_x] / $site_width * $site_width}]
+set next_x    $row_start
+foreach inst $stage_insts {
+  set width [[$inst getMaster] getWidth]
+  while 1 {
+    if {$next_x + $width > $row_start + [ord::microns_to_dbu $error_stage_width]} {
+      incr row_index
+      set next_x $row_start
+    }
+    set row_y [[[lindex $stage_rows $row_index] getBBox] yMin]
+    set blocked [site_taken $taken $next_x $row_y $width]
+    if {$blocked eq ""} break
+    set next_x [expr {$row_start + (($blocked - $row_start + $site_width - 1) / $site_width) * $site_width}]
+  }
+  set row [lindex $stage_rows $row_index]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $next_x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  set next_x [expr {$next_x + $width + $site_width}]
+}
+puts [format "error stage: %d registers in %d rows from %.1f %.1f" [llength $stage_insts] [expr {$row_index + 1}] \
+  $stage_x $stage_y]
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 

@@ -31,6 +31,8 @@ set bank_pitch            122.0
 set bank_x0               4.0
 set client_origin         {7.488 2.7}
 set reset_site            {245.0 16.4}
+set error_stage_site      {210.0 40.0}
+set error_stage_width     24.0
 set keepout               {140.0 30.0 160.0 50.0}
 set keepout_layers        {M1 M2 M3 M4 M5}
 set min_routing_layer     M2
@@ -73,6 +75,7 @@ set cap_margin_pct          10
 # ----------------------------------------------------------------------------
 
 set route_adjustment      0.25
+set route_incremental     0
 
 # ----------------------------------------------------------------------------
 # Change orders on the routed database
