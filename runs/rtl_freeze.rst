@@ -66,33 +66,63 @@ mutants. The mutant check caught 30 of 30 at the tile, 29 of 30 at the bank and 
 3. Surviving Mutants
 ====================
 
-No check that the specification allows can see the survivors below. Each is argued from the RTL, and the one
-marked proved was shown by a tool.
+The mutant check was run again on each level after the second error-event stage, with ``signoff run
+signoff/NAME.toml --only mutants``. It caught 30 of 30 and 18 of 20 in control logic at the tile, 29 of 30 and 19 of
+20 at the bank, and 26 of 30 and 20 of 20 at the client, which leaves the eight survivors below. The numbers are
+those of that draw. Seven are proved equal to the original where the tile uses them by ``make formal``
+(``tb/formal.mk``, SymbiYosys and Yosys). The eighth is listed with its reason.
 
-=========================================== ============================================================
-Survivor                                    Argument
-=========================================== ============================================================
-client ``lmt_response_register.sv``, reset  ``lk_rsp_data`` is defined only while ``lk_rsp_valid`` is high
-value of one data bit inverted              (interface 3.4), and the data and valid registers load at the
-                                            same edges. Argued.
-client ``lmt_issue_window.sv``, three       The count flag reaches only the banks' ``req_count``, which the
-mutants of the count flag                   base revision never reads. Yosys, flattening the tile and
-                                            removing logic without load, removes every count-flag register
-                                            and keeps the window's other fields. Proved for the tile's
-                                            ports. The client's own bar still counts them, since
-                                            ``iss_count`` is a client output.
-bank, inverted clock on one request-queue   The free slot then captures the registered push bus half a
-slot gate                                   cycle early, only while empty, and is read only once valid.
-                                            A zero-delay simulation cannot see it. Argued.
-bank, reset term missing from the update    The head entry is used only while its valid bit is set, and
-queue head gate's enable                    every load rewrites the whole entry. Argued.
-tile, output buffer's ``full_next``         Keeps a full buffer's room low one cycle longer after a pop
-computed one cycle late                     without a grant. No slot is over-reserved and no response is
-                                            lost, only delayed, and the interface leaves timing under
-                                            conflicts free. Argued.
-tile, scrub read result taken as a          A clean word is written back unchanged, an uncorrectable one
-read-modify-write                           with two check bits inverted, which still decodes as
-                                            uncorrectable with no bit flip. That every encoded word decodes
-                                            clean was shown on the 121 basis vectors of the linear code in
-                                            Icarus. The rest is argued.
-=========================================== ============================================================
+Each proof compares the original module with the mutant, given as a patch in ``tests/cases/mutant_*.patch``, or
+checks a property of the unchanged RTL that the argument needs. The table below gives what each proof shows.
+
+============================== =================================================== ==========================
+Survivor                       Proof                                               Result
+============================== =================================================== ==========================
+client 4, reset value of data  ``response_register``: ``out_valid`` equal in every  proved (abc pdr)
+bit 115 inverted in            cycle, tag and data equal while it is high. These
+``lmt_response_register``      are the client's ``lk_rsp_*`` ports, whose tag and
+                               data are defined only with valid (interface 3.4).
+client 13, 29 and 30 in        ``count_flag_cone``: in the flattened tile, with     proved (Yosys)
+``lmt_issue_window``:          logic without load removed and the 96 count wires
+``select_count`` stuck at 0,   of the issue windows kept, none lies in the input
+entry 2's ``count_q`` stuck at cone of any tile port. The client's own bar still
+1, ``iss_count`` inverted      counts them, as ``iss_count`` is a client output.
+bank 3, inverted clock at the  ``request_queue``: ``head_valid`` equal, head        proved (abc pdr, clocks
+gate of request-queue slot 1   fields equal while it is high, in every cycle with   and latches modelled)
+                               ``rst_n`` high. In a reset cycle the mutant slot
+                               resets half a cycle early, while every register of
+                               the sub-bank resets at the next edge and the SRAM
+                               at most reads. ``subbank_arbiter``: a lookup grant
+                               goes only to a valid head.
+bank 104, reset term missing   ``update_queue``: ``head_ready`` and                 proved (abc pdr)
+from the update queue's head   ``position1_waiting`` equal, head fields equal
+gate enable                    while ready, given that a pop comes only with a
+                               ready head (``subbank_arbiter``). The SRAM write
+                               data pins also carry ``head_word`` in other
+                               cycles, and the SRAM writes it only at a full-mask
+                               grant.
+tile 103, scrub read result    ``ecc_rewrite``: for every 128-bit word read, the    proved (abc bmc3, depth 3
+taken as a read-modify-write   word written back equals a clean word, and an        is complete)
+in ``lmt_subbank``             uncorrectable word keeps its entry bits and decodes
+                               again as uncorrectable with no bit corrected. That
+                               a row is read only through the syndrome and
+                               correction of the read stage is taken from the RTL.
+tile 99, ``~reserve`` inverted see below                                           survivor
+in ``lmt_output_buffer``'s
+``full_next``
+============================== =================================================== ==========================
+
+``make formal`` ran all six proofs to PASS in 82 s. ``make formal-fails`` gives each proof a changed design that
+differs at its ports (``tests/cases/formal_*.patch``): a response valid set by the reset, a queue slot that takes the
+push bus in every cycle, an update head loaded in every cycle, an update grant without a ready head, poison on one
+check bit, and a bank that reads the count flag. Each proof failed on its changed design, in 54 s for all six. The
+arbiter, ECC and cone proofs check the RTL itself, so they also fail when a later change of it breaks their premise.
+
+The output buffer's mutant keeps ``room`` low for one more cycle after a pop from a full buffer without a grant. Once
+a buffer is full, a sub-bank's grants follow its pops, so the mutant moves one grant by a cycle and leaves the
+sustained rate of the sub-bank to the pops. Its buffer then runs one slot emptier, which can even help the
+allocator. A scratch run of the bench, not kept, with two clients sending random lookups to two sub-banks gave 1.81
+lookups per cycle on the original and 1.87 on the mutant. Deterministic traffic with a shared sub-bank, and with one
+client whose buffered responses lie in every sub-bank, never filled a buffer and gave equal rates. The interface
+leaves latency under conflicts free, and no rate was found that the original meets and the mutant misses, so no
+bench check kills it and it stays a survivor at the tile.
