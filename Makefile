@@ -411,20 +411,92 @@ flat-sta-fails: $(FLAT_SEQ_LIBS) | $(KIT_LIBS)
 	$(call flat_sta_case,flat_sta_cut_net,.* does not match the netlist: )
 	$(call flat_sta_case,flat_sta_wide_uncertainty,setup slack )
 
-# GDS, abstract, Liberty at three corners, netlist, parasitics and the
-# functional constraints of each level, gathered for chip integration.
-HANDOFF        := build/handoff
+# GDS, abstract, Liberty at three corners, routed netlist, parasitics under
+# each corner's name and stand-alone constraints of both modes, for every
+# level, each checked in a fresh OpenSTA session. HANDOFF_INPUTS names
+# another folder of routed databases (LEVEL/final.odb, final.spef, final.v),
+# which is read where it is and never rebuilt. The views always come from
+# build/LEVEL/views.
+HANDOFF         := build/handoff
+HANDOFF_INPUTS  ?= build
+HANDOFF_LEVELS  ?= $(LEVELS)
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
 
-handoff: $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/views/$(level).lef)
-	for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
-	done
-	ls -l $(HANDOFF)/*
+handoff_env     = HANDOFF=$(HANDOFF) HANDOFF_INPUTS=$(HANDOFF_INPUTS) HANDOFF_THREADS=$(HANDOFF_THREADS)
+handoff_routed  = $(if $(filter build,$(HANDOFF_INPUTS)),$(foreach level,$(HANDOFF_LEVELS), \
+  build/$(level)/final.odb build/$(level)/views/$(level).lef build/$(level)/views/$(level).gds))
+
+# The parasitics of the final stage are copied under each corner's name,
+# because the kit has a single set of extraction rules. The tile's check
+# reads the partitions' Liberty from the hand-off folder, so the partitions
+# go first.
+handoff: $(handoff_routed) | $(KIT_LIBS)
+	@mkdir -p $(HANDOFF)/logs
+	@status=0; \
+	for level in $(HANDOFF_LEVELS); do \
+	  out=$(HANDOFF)/$$level; \
+	  views=build/$$level/views; \
+	  routed=$(HANDOFF_INPUTS)/$$level; \
+	  echo "hand-off of $$level from $$routed and $$views"; \
+	  rm -rf $$out; \
+	  mkdir -p $$out; \
+	  cp $$views/$$level.gds $$views/$$level.lef $$out/ || status=1; \
+	  cp $$routed/final.v $$out/$$level.v || status=1; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $$views/$${level}_$$corner.lib $$out/ || status=1; \
+	    cp $$routed/final.spef $$out/$${level}_$$corner.spef || status=1; \
+	  done; \
+	  for mode in $(HANDOFF_MODES); do \
+	    log=$(HANDOFF)/logs/$${level}_$$mode; \
+	    LEVEL=$$level MODE=$$mode $(handoff_env) timeout 3600 \
+	      openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit -log $$log.write.log flow/handoff.tcl \
+	      > /dev/null 2>&1; \
+	    code=$$?; \
+	    grep -h "^handoff:" $$log.write.log; \
+	    if [ $$code -ne 0 ]; then \
+	      echo "HANDOFF FAIL: $$level $$mode: openroad exited $$code, see $$log.write.log"; status=1; \
+	    fi; \
+	  done; \
+	  for mode in $(HANDOFF_MODES); do \
+	    log=$(HANDOFF)/logs/$${level}_$$mode; \
+	    LEVEL=$$level MODE=$$mode $(handoff_env) timeout 3600 $(STA) flow/handoff_check.tcl > $$log.check.log 2>&1; \
+	    code=$$?; \
+	    grep -h "^HANDOFF" $$log.check.log; \
+	    if [ $$code -ne 0 ] || ! grep -q "^HANDOFF PASS" $$log.check.log; then \
+	      status=1; \
+	      grep -q "^HANDOFF FAIL" $$log.check.log || echo "HANDOFF FAIL: $$level $$mode: sta exited $$code, see $$log.check.log"; \
+	    fi; \
+	  done; \
+	done; \
+	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS)); \
+	if [ $$status -ne 0 ]; then echo "make handoff: at least one level is incomplete or failed its check"; fi; \
+	exit $$status
+
+# Every case spoils one file of the bank's functional hand-off, which an
+# earlier make handoff wrote, and the check must fail on exactly that fault.
+HANDOFF_CASE_LEVEL ?= lmt_bank
+
+# $(1): case, $(2): start of the fault that the case must raise
+define handoff_case
+	@mkdir -p $(HANDOFF)/logs/cases
+	@LEVEL=$(HANDOFF_CASE_LEVEL) MODE=func $(handoff_env) HANDOFF_WORK=$(HANDOFF)/logs/cases/$(1) \
+	  HANDOFF_CASE=tests/cases/$(1).tcl timeout 3600 $(STA) flow/handoff_check.tcl \
+	  > $(HANDOFF)/logs/cases/$(1).log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then echo "$(1): the hand-off check passed a bad input"; exit 1; fi; \
+	if ! grep -q "^HANDOFF FAIL: $(2)" $(HANDOFF)/logs/cases/$(1).log; then \
+	  echo "$(1): the hand-off check failed without the fault '$(2)'"; exit 1; fi; \
+	echo "$(1): rejected as expected: `grep -m1 '^HANDOFF FAIL' $(HANDOFF)/logs/cases/$(1).log`"
+endef
+
+.PHONY: handoff-fails
+handoff-fails: | $(KIT_LIBS)
+	$(call handoff_case,handoff_empty_spef,spef_FF: .* is missing or empty)
+	$(call handoff_case,handoff_sdc_source,sdc_func: .* sources a file)
+	$(call handoff_case,handoff_sdc_stale_pin,sdc_func: read_sdc .* failed: .* not found)
+	$(call handoff_case,handoff_sdc_no_reference_pin,slack: .* in the writing session)
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS)) build/kit
