@@ -270,6 +270,7 @@ targets-fails: $(foreach level,$(LEVELS),$(call targets_database,$(level)))
 
 include tb/tb.mk
 include tb/scan.mk
+include tb/formal.mk
 
 .PHONY: model
 model:
@@ -296,7 +297,7 @@ ci-early: build/lmt_bank/3_place.odb build/lmt_client/1_synth.v build/lmt_tile/1
 	signoff run signoff/lmt_client.toml --early build/lmt_client/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/lmt_client.early
 	signoff run signoff/lmt_tile.toml --early build/lmt_tile/1_synth.v -j $(SIGNOFF_CORES) --out build/ci/lmt_tile.early
 
-ci: ci-bench lmt_bank-place lmt_bank-check check-fails ci-early xcheck
+ci: ci-bench lmt_bank-place lmt_bank-check check-fails ci-early xcheck formal formal-fails
 
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off
