@@ -35,7 +35,9 @@ if {$route_incremental} {
   global_route -start_incremental
 }
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+if {$route_repair_tns_pct >= 0} {
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $route_repair_tns_pct
+}
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 if {$route_incremental} {

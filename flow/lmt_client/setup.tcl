@@ -68,6 +68,7 @@ set cap_margin_pct          10
 
 set route_adjustment      0.25
 set route_incremental     1
+set route_repair_tns_pct  100
 
 # ----------------------------------------------------------------------------
 # Change orders on the routed database

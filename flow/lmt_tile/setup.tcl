@@ -76,12 +76,17 @@ set cap_margin_pct          10
 
 set route_adjustment      0.25
 set route_incremental     0
+# The tile's setup repair on global-route parasitics ran past 30 minutes,
+# over every violating endpoint and over the worst alone, so the tile skips
+# it (a negative share) and keeps the slew and hold repair.
+set route_repair_tns_pct  -1
 
 # ----------------------------------------------------------------------------
 # Change orders on the routed database
 # ----------------------------------------------------------------------------
 
-# One round repairs what extraction shows after the detailed route: slew
-# against the limit itself, hold and setup as at placement.
-set eco_rounds            1
+# A round repairs what extraction shows after the detailed route: slew
+# against the limit itself, hold and setup as at placement. None is run yet,
+# since a round costs a detailed route of the whole tile.
+set eco_rounds            0
 set eco_slew_margin_pct   5
