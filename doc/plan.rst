@@ -667,7 +667,7 @@ The spines' figures are given below. Arrivals are at SS from the sign-off runs' 
 Level        Spine row    Tap pitch    Taps in use     Mean arrival Spread        Run
 ============ ============ ============ =============== ============ ============= =========================
 client       5.94 um      29.7 um      16              343.9 ps     324.5-376.6   target check, third pass
-tile band    57.0 um      30.6 um      14              639 ps       622-674       clock tree stage, estimate
+tile band    57.0 um      30.6 um      14              702 ps       668-735       clock tree stage, estimate
 ============ ============ ============ =============== ============ ============= =========================
 
 The tile's spine runs at y = 57 um, between the monitor keep-out and the bank row, from a trunk of five buffers
@@ -681,8 +681,9 @@ a branch of BUFx12 buffers from the trunk's end at the band's middle, and the fa
 spine is delayed behind the trunk's end by one HB4 delay cell until its mean arrival reaches the latest
 partition's registers, and each earlier partition gets a chain of delay cells ahead of the BUFx12 that drives its
 pin. The arrivals are measured again after each chain, in up to three passes. The delay cells come in steps of
-about 55 ps, so the partitions' registers end 11 to 29 ps after the band's mean in the clock-tree stage of the
-third pass.
+55 to 70 ps, so in the clock-tree stage of the third pass the partitions' registers ended from 39 ps before to
+30 ps after the band's mean. Routed, one crossbar branch of the band is 60 ps late at SS (run record Third Pass),
+so the spine's balance on the M5 estimate does not yet hold on routed wires.
 
 The constraints are then read again, so that the port budgets count from the registers' mean arrival, and timing is
 repaired at SS for setup and at SS and FF for hold. The measured insertion delay and skew of each level are given

@@ -50,6 +50,18 @@ tile     global rte  bb35fae      -187.4   -15,325   -39.1    0                4
 tile     route repr  bb35fae      -97.7    -22,711   +6.3     0                4,109      second_pass
 tile     routed      bb35fae      -150.0   -15,601   -38.7    0          0     4,109      second_pass
 tile     sign-off    bb35fae      -150.0             -10.2    0          0     4,109      second_pass
+client   placement   ba5bc85      -19.0    -25.2     +39.1                     2,872      third_pass
+client   tree        ba5bc85      +13.9    0         +11.9                     3,177      third_pass
+client   global rte  ba5bc85      -11.2    -145.1    +8.7     0                3,177      third_pass
+client   route repr  ba5bc85      +15.1    0         +12.0    0                3,184      third_pass
+client   routed      ba5bc85      +11.8    0         +3.2     0          0     3,184      third_pass
+client   sign-off    ba5bc85      +19.3    0         +6.1     0          0     3,184      third_pass
+tile     placement   7143f4f      +0.2     0         +9.6                      4,010      third_pass
+tile     tree        7143f4f      +0.2     0         -46.4                     4,302      third_pass
+tile     global rte  7143f4f      -64.1    -13,281   -32.2    0                4,302      third_pass
+tile     route repr  7143f4f      -108.7   -23,845   -46.3    0                4,347      third_pass
+tile     routed      7143f4f      -148.5   -31,855   -48.0    0          0     4,347      third_pass
+tile     sign-off    7143f4f      -148.5             -47.2    0                4,347      third_pass
 ======== =========== ============ ======== ========= ======== ========== ===== ========== =====================
 
 The bank row of 126b03c is the placement that ``make ci`` ran on a clean clone of that commit, whose bank RTL,
@@ -70,3 +82,7 @@ row of bb35fae is its build on the 11.61 um strip, the second on 12.69 um.
 
 The commit named is the one whose RTL, constraints and flow the run used. The placement runs of d4ac161 ran on the
 flow scripts of that commit before a renamed variable and reworded comments, which change no command.
+
+The rows of ba5bc85 are the third pass (``runs/third_pass.rst``): the client on its 11.88 um strip with its own
+clock spine, and the tile with its band spine, the error events' second stage and the denser M7 and M8 straps.
+
