@@ -195,24 +195,30 @@ entry's counts to the table as a read-modify-write of the row: it reads and corr
 the counter with saturation, encodes it and writes it in the reserved slot 3 cycles later. It enters the
 in-flight table like any read-modify-write, counts error events, and poisons an uncorrectable word. The drain
 removes its entry from the buffer at its grant, so counts for the row that arrive later start a new entry. The
-size of the buffer and the two thresholds below are set with the final revision's RTL. The rules in this section
-hold for any size.
+buffer has 2 entries, and each entry holds a row and a 4-bit count of up to 15. A row never has two entries.
 
 In the final revision the arbiter's requesters in priority order are:
 
 #. the reserved write slot of a read-modify-write, scrub read or drain,
-#. a drain when the combining buffer is full, counting the counted lookups still in the pipeline,
 #. an overdue scrub read,
+#. a drain when both entries of the combining buffer are taken,
 #. the head of the update queue,
 #. a drain of an entry whose count or age has passed its threshold,
 #. the eight client queues, round robin,
 #. a scrub read in an otherwise idle cycle, or else a drain.
 
-A drain takes the oldest entry whose row is eligible. A row is eligible for a drain when it matches no entry of
+The overdue scrub read ranks above the full-buffer drain. In the other order, counted lookups that refill the
+buffer with the scrub's row keep that row in flight under one drain after another, and the scrub read waits without
+bound (section 11.2). An entry is taken at the grant of the counted lookup that needs it, so the counted lookups
+still in the pipeline are included when the buffer is full.
+
+A drain takes the oldest entry whose row is eligible, and a threshold drain the oldest eligible entry that has
+passed a threshold. A row is eligible for a drain when it matches no entry of
 the in-flight table, no update-queue entry holds it and no counted lookup for it is still in the pipeline. A
 drain is not needed for a row with an update waiting, because that update takes the row's counts. A scrub
-write-back is cancelled when counts are pending for its row, as when an update waits, because the drain
-rewrites the word.
+write-back is cancelled when its row has an entry or a counted lookup in the pipeline, as when an update waits,
+because the drain rewrites the word. The row is held in the in-flight table until the write slot, so the data
+would be right either way, and the cancellation saves the write.
 
 An update takes the counts pending for its row at its grant. A partial update adds them to the counter of the
 word that it reads and then merges its masked bytes, so the counts survive unless the mask covers bytes 12 to 14.
@@ -226,14 +232,20 @@ Two things lengthen that wait. The full-buffer drain ranks above the update head
 head's row is held write in reserved slots after the row is free. While the head is eligible no lookup is granted,
 so the buffer cannot fill again and at most one full-buffer drain is granted ahead of it. While a row is held for
 its 4 cycles, the two cycles between the read and the write slot can grant two drains, whose write slots take
-the two cycles after the row is free. In every case at most two cycles follow a row hold before the waiting access
-is granted. Inside the sub-bank at most three row holds come before an update (the access in flight when it enters
-the queue, the entry ahead of it and an overdue scrub read), so the update is written at most 15 + 3 x 2 = 21 edges
-after it enters the update queue. At the ports the five row holds of section 4.4 gain 10 cycles. The update's own
-read then comes at A + 31 at the latest and its write slot at A + 34, so a lookup accepted at A + 31 reads the
-new entry. The specification's 32-cycle visibility bound holds in the final revision with one cycle to spare.
-These are upper bounds from a hand derivation, and they may not be reached. The cycle model of section 11.2 must
-confirm them, with the drain and the combining buffer added, before the final bank RTL is written.
+the two cycles after the row is free. A hand count of three row holds before an update (the access in flight when
+it enters the queue, the entry ahead of it and an overdue scrub read) gives 15 + 3 x 2 = 21 edges from the update
+queue to the SRAM write. The cycle model finds at most 18 edges with 2 entries, because the buffer cannot be
+refilled for a second pair of drains within one hold (run count_update_18 in section 11.2).
+
+From the port, the model of the top's update path (skid buffer, output and input registers, two credits) gives
+the SRAM write at most 34 edges after the beat is accepted at edge A (run port_visible_34). The beats ahead of
+it meet the same drains, so the port figure grows by 10 cycles over the base revision while the sub-bank figure
+grows by 3. The figure also holds when the beat waits in the top's buffer behind a beat to another sub-bank that
+waits for its own credit. A lookup accepted at
+A + 31 reads its SRAM at A + 35, so the specification's 32-cycle visibility bound holds in the final revision
+with one cycle to spare. The same model with counting switched off gives the base revision's A + 24 of section
+4.4 exactly. Both figures are checked with at most 2 entries. A third entry could put one more drain ahead of an
+update and take the spare cycle, so the buffer must not grow without a new model run.
 
 A counted lookup is eligible only when its count has a place, which is an entry for its row that can still accept
 counts or a free entry. Both are counted with the counted lookups still in the pipeline, as the output buffer's
@@ -243,6 +255,45 @@ not eligible stays at the head of its client's queue and is passed over, like a 
 room. The other clients' queues go on, and the lookup is granted once a drain or an update frees an entry. Without
 this condition a counted lookup granted while a full buffer's oldest row is held in flight finds no entry, and its
 count is lost or overwrites another.
+
+When a counted lookup is passed over for want of room, the round-robin pointer stays on its client instead of
+moving past the client that is granted, so the next free entry goes to it. Otherwise clients whose grants move the
+pointer past it can take every freed entry in turn, and it waits without bound (section 11.2). With the rule the
+model passes a waiting counted lookup over for at most 7 lookup grants to other clients.
+
+The decisions that the RTL implements are listed below. The model checked each of them at the reduced sizes of
+section 11.2, where a count of 2 stands for the 4-bit count and a 2-bit counter for the 24-bit one.
+
+======================= ===============================================================================
+Item                    Decision
+======================= ===============================================================================
+entries                 2 per sub-bank, oldest first. With 1 entry the bounds are the same, but every
+                        count is then drained at full-buffer priority ahead of the updates
+entry                   row and a count of 0 to 15. A row has at most one entry
+taken                   at the grant of a counted lookup whose row has no entry, with a count of 0
+room                    the row's entry with its count plus the counted lookups of that row granted at
+                        the two previous edges below 15, or else a free entry
+count arrival           2 edges after the grant (E6), added to the entry of its row
+full                    both entries taken
+count threshold         an entry at 15 asks for a threshold drain. A row looked up counted in every
+                        cycle then keeps 15 of each 19 cycles
+age threshold           an entry is aged at the second tick of a 64-cycle counter after it was taken.
+                        The model leaves the age free, so every bound above holds for any age
+drain row               matches no in-flight entry, no update-queue entry and no counted lookup of the
+                        row at the two previous edges
+drain choice            oldest eligible entry, or oldest eligible entry past a threshold. The entry is
+                        freed at the drain's grant
+drain priority          below the write slot and the overdue scrub read when full, below the update head
+                        when past a threshold, last in an idle cycle
+update grant            takes the row's count. A partial mask adds it before the merge, a full mask
+                        drops it. The entry is freed, or kept with a count of 0 while a counted lookup of
+                        the row is in the pipeline. An update is never held by counts
+scrub write-back        cancelled at its slot when the row has an entry, a counted lookup in the
+                        pipeline or an update waiting
+round robin             the pointer stays on a counted lookup passed over for room
+pause                   every count is written 13 cycles after the later of a sub-bank's last lookup
+                        grant and the cycle in which its update queue empties (run count_pause_13)
+======================= ===============================================================================
 
 5. Throughput
 =============
@@ -797,8 +848,9 @@ output unknown to show that the check fails. ``make -f tb/tb.mk bench`` runs eve
 xcheck`` the four-state check.
 
 The final revision's bench keeps these runs, with one lookup in eight counted in the workload run
-(``lookups_per_cycle``, at least 5.0), and adds the two directed runs below for the rules of section 4.5. After
-each phase of traffic they pause until every pending count is drained and then read the counters back.
+(``lookups_per_cycle``, at least 5.0), and adds the three directed runs below for the rules of section 4.5. After
+each phase of traffic they pause until every pending count is drained and then read the counters back. The
+counterexamples of the cycle model that each phase repeats are listed in section 11.2.
 
 ================ ===================================================================================
 Run              Traffic and checks
@@ -806,25 +858,41 @@ Run              Traffic and checks
 count_update     One counted lookup to row R, then an update to R while all eight clients send counted
                  lookups to R in every cycle, so that the sub-bank has no idle cycle and R has a count
                  pending whenever the update heads its queue. The phase is run with a partial mask that
-                 leaves bytes 12 to 14 alone, with a full mask, and with updates to R every 8 cycles for
-                 2,000 cycles. Checks: every update is seen by the lookups accepted 32 cycles after its
-                 beat, the update stream never stalls, and R's counter equals the counted lookups to it
-                 (partial masks) or lies in the range that the interface document allows (full masks).
+                 leaves bytes 12 to 14 alone, with a partial mask that covers them, with a full mask, and
+                 with updates to R every 8 cycles for 2,000 cycles. A second phase sends two partial
+                 updates to row S of sub-bank X and a third beat to X, which waits in the top's buffer for
+                 a credit, and then a beat U to row R of sub-bank Y, while counted lookups to other rows
+                 keep both sub-banks' buffers full and both scrubbers run at interval 1. Checks: every
+                 update is seen by the lookups accepted 32 cycles after its beat, the update stream never
+                 stalls, and R's counter equals the counted lookups to it (masks that leave bytes 12 to 14
+                 alone) or lies in the range that the interface document allows (the other masks).
 count_full       The combining buffer of one sub-bank is filled to one free entry by counted lookups to
                  distinct rows, the oldest to row R, the scrubber's next row, while uncounted lookups of
                  the other clients keep the sub-bank busy. In the cycle after the scrub read of R a
                  counted lookup to row A is granted, and in the next cycle one to row B, a row without an
-                 entry. The two are swept over the five cycles around the scrub read. Checks: A and B are
-                 answered, the other clients' lookups go on, and every row's counter equals the counted
-                 lookups to it.
+                 entry. The two are swept over the five cycles around the scrub read. A second phase has
+                 client 1 send uncounted lookups in every cycle and client 2 counted lookups to new rows
+                 in every cycle, and client 0 one counted lookup to a new row, swept over four cycles of
+                 offset. A third phase runs the scrubber at interval 1 with a single-bit error planted in
+                 the row after R in the walk, while two clients send counted lookups to R and to new rows
+                 in every cycle. Checks: A, B and client 0's lookup are answered, client 0's within 64
+                 cycles, the other clients' lookups go on, the planted error is counted as corrected
+                 within 3 scrub intervals, and every row's counter equals the counted lookups to it.
+count_hot        All eight clients send counted lookups to row R of one sub-bank in every cycle for 1,000
+                 cycles. Then one client sends counted lookups to R at spacings of 1 to 4 cycles while the
+                 others send counted lookups to other rows of the sub-bank. Then a full update writes
+                 0xFFFFF0 into R's counter and 40 counted lookups to R follow. Checks: every lookup is
+                 answered, and R's counter equals the counted lookups to it after each pause and stays at
+                 0xFFFFFF once it is reached.
 ================ ===================================================================================
 
 11.2 Sub-bank Ordering Models
 -----------------------------
 
-The ordering inside a sub-bank (read-modify-write, scrub write-back and updates) is model-checked in Murphi with
-Rumur, and the rules below were fixed by the models before the bank RTL was written. ``make -C model model``
-runs both models outside CI, with the verifiers compiled at ``-O2 -mcx16``. Each model has seeded faults (a
+The ordering inside a sub-bank (read-modify-write, scrub write-back, updates and, in the final revision, the count
+drain) is model-checked in Murphi with Rumur, and the rules below were fixed by the models before the bank RTL of
+each revision was written. ``make -C model model`` runs the three models outside CI, with the verifiers compiled
+at ``-O2 -mcx16`` and two threads. Each model has seeded faults (a
 constant ``SEEDED_FAULT``) that must make it fail. The models are described below.
 
 .. list-table::
@@ -849,25 +917,36 @@ constant ``SEEDED_FAULT``) that must make it fail. The models are described belo
      - No lost update, write order, one in-flight entry per row, no full write to a row in flight, a damaged
        word always reads as uncorrectable, no write into a full output buffer, and an update written within
        a bound after it enters the update queue.
+   * - ``model/lmt_subbank_count.m``
+     - The final revision's sub-bank cycle by cycle: the contents of ``lmt_subbank.m`` without the output
+       buffer, plus the combining buffer, the counted lookups at the two edges after their grant, the drain as
+       a requester with the priority of section 4.5, and a 2-bit saturating counter in each word. Optional
+       parts are the client queues of 3 clients with the round-robin pointer, and the top's update path (skid
+       buffer, output and input registers, 2 credits returned 2 edges after the grant).
+     - Every counted lookup counted exactly once in the word it belongs to, with saturation, one entry per
+       row, no count arriving without an entry, one writer per row in flight, write order, and exact bounds on
+       the update's wait from its queue and from the port, on the wait at the head of the top's buffer, on the
+       overdue scrub read, on a counted lookup passed over for room and on the pause after which no count is
+       pending.
 
 The product of the lookup queues and the update-wait observer does not finish within five minutes, so the cycle
 model runs in two configurations. The lookups configuration has client queues of depth 1, an output buffer of 2
 slots with pops and a scrub interval of 4 cycles. The timed configuration lets any lookup be eligible or not in
 each cycle, which covers all lookup traffic, and adds the update-wait observer at a scrub interval of 8 cycles.
-The results of the model runs are given below. The run times are to be recorded from one ``make -C model model``
-run.
+The results of the model runs are given below, with the times of one ``make -C model model`` run on a shared
+machine.
 
-========================= ============== ========================== ============
-Run                       Write offset   Result                     States
-========================= ============== ========================== ============
-messages                  none           pass                       10,689,143
-subbank lookups           2              pass                       504,992
-subbank lookups           3              pass                       1,605,280
-subbank timed, bound 10   2              pass                       345,222
+========================= ============== ========================== ============ ========
+Run                       Write offset   Result                     States       Time (s)
+========================= ============== ========================== ============ ========
+messages                  none           pass                       10,689,143   52
+subbank lookups           2              pass                       504,992      75
+subbank lookups           3              pass                       1,605,280    244
+subbank timed, bound 10   2              pass                       345,222      33
 subbank timed, bound 9    2              fails, as expected
-subbank timed, bound 15   3              pass                       1,552,800
+subbank timed, bound 15   3              pass                       1,552,800    167
 subbank timed, bound 14   3              fails, as expected
-========================= ============== ========================== ============
+========================= ============== ========================== ============ ========
 
 The bound is the number of edges from the write into the update queue to the SRAM write, so it is exact: 10
 edges at offset 2 and 15 at offset 3, for any lookup traffic, any mix of updates and any scrub interval of 8
@@ -919,11 +998,134 @@ The counterexamples found with seeded faults are covered by bench runs, as liste
 The models also show that a sustained update stream to one sub-bank can hold off that sub-bank's lookups, because
 the update head has priority over the client queues. The interface document states this limit on lookup latency.
 
-The models leave out the top's update skid buffer, output register and credit counters, the client's credit
-loop, the allocator and the response order. They run at reduced sizes (2 rows, 2 clients, client queue depth 1,
-2 output slots, scrub intervals of 4 or 8 cycles, versions modulo 4) and do not assert round-robin fairness. The
-code itself, the INJECT register, the error counters, the table clear after reset, a reset in mid-traffic and the
-final revision's count drain are not modelled.
+The final revision's model, ``model/lmt_subbank_count.m``, runs at the smallest sizes at which counts, drains and
+updates collide: 2 or 3 rows, 1 or 2 combining entries, an entry limit of 2 counts and a counter that saturates at
+2, so that a lost, a doubled and a saturated count are all visible. The update, port and counted-lookup runs keep
+only the control state and an entry limit of 1. A ghost counter per row adds every counted grant with saturation and
+restarts at an update that replaces the counter, and whenever nothing is pending for a row its stored counter must
+equal it. Without client queues, one lookup input stands for every queue head and is granted when it is eligible and
+nothing ranks above it, which covers all lookup traffic. The age of an entry is a free input, so the runs hold for
+any age threshold. An observed update is always partial, because its mask changes nothing before its grant, and no
+update arrives behind it, because none can delay it. The top's buffer is modelled for one sub-bank. A beat to
+another sub-bank ahead of the observed one is represented by holding the observed beat for up to the measured wait
+at the head of the buffer, 13 edges (8 in the base revision). The runs and their results are given below, from the
+same ``make -C model model`` run, except count_update_18_three, which was added afterwards and run alone.
+
+=========================== ======== ====== ================================================ ============ ========
+Run                         Entries  Rows   Result                                           States       Time (s)
+=========================== ======== ====== ================================================ ============ ========
+count_data                  2        2      pass, with single-bit errors                     3,742,054    136
+count_masks                 2        2      pass, with masks that cover the counter          4,821,384    145
+count_update_18             2        3      pass, update written 18 edges after its queue    1,916,682    48
+count_update_18_three       3        3      pass                                             2,165,262    59
+count_update_17             1        2      fails, as expected
+count_scrub_4               2        2      pass, overdue scrub read within 4 edges          185,240      4
+count_scrub_3               2        2      fails, as expected
+count_room_7                2        3      pass, passed over by at most 7 grants            3,868,296    156
+count_room_7_one_entry      1        2      pass                                             267,364      7
+count_room_6_one_entry      1        2      fails, as expected
+count_pause_13              2        2      pass, no count pending after 13 edges            426,644      11
+count_pause_12              2        2      fails, as expected
+port_base_head_8            none     2      pass, base revision                              453,618      6
+port_base_head_7            none     2      fails, as expected
+port_base_visible_24        none     2      pass, base revision, held 8 edges                397,706      7
+port_base_visible_23        none     2      fails, as expected
+port_head_13                2        2      pass, sent within 13 edges of reaching the head  7,728,494    186
+port_head_12                1        2      fails, as expected
+port_visible_34             1        2      pass, written 34 edges after acceptance, held    4,230,058    146
+                                            13 edges
+port_visible_34_two_entries 2        2      pass, not held                                   6,686,422    151
+port_visible_33             1        2      fails, as expected
+=========================== ======== ====== ================================================ ============ ========
+
+The counted-lookup runs use the client queues with no updates, and the pause run a scrub interval of 16 cycles,
+so that it holds one scrub read at most, as the real interval does. The other runs use a scrub interval of 4
+(data) or 8 cycles, which puts more scrub reads into a window than the real interval allows. The bounds hold for
+that heavier load, and at the real interval they may be lower. Every bound is exact at the size of its failing
+run, and the bounds with 2 entries are upper bounds that the larger size did not exceed. With 3 rows a third
+entry changes nothing, and a run with 3 entries and 4 rows was stopped unfinished at five minutes.
+
+The final revision's model fixed the rules of section 4.5, and the following ones were changed by it:
+
+#. The overdue scrub read ranks above the full-buffer drain. The order first planned lets the drains of the
+   scrub's row hold the scrub read off without bound.
+#. The round-robin pointer stays on a counted lookup passed over for room. With the plain pointer a counted
+   lookup waits without bound.
+#. The in-flight accounting of the combining buffer takes the entry at the grant and counts the lookups granted
+   at the two previous edges against the entry's limit. The drain of a row waits for those lookups.
+#. The sizes of section 4.5 (2 entries) are the largest for which the visibility bound is checked. The hand
+   count of 21 edges is not reached, but the update path from the port reaches the 34 edges of the hand
+   derivation, so the 32-cycle bound keeps one cycle to spare and no more.
+
+Each counterexample is repeated by a phase of a bench run of section 11.1, as listed below. The first three were
+found with the rules first planned, the others with seeded faults (``SEEDED_FAULT`` 1 to 7) and with a bound one
+edge short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Fault
+     - Failing trace
+     - Test
+   * - Full-buffer drain above the overdue scrub read
+     - The scrub read of R turns overdue while a drain of R is in flight. Counted lookups to R and to another
+       row granted in the gaps fill the buffer, and the next full-buffer drain of R is granted as R leaves the
+       in-flight table, ahead of the scrub read. The pattern repeats for as long as the lookups go on.
+     - count_full, third phase
+   * - Round-robin pointer moves past a counted lookup held for room
+     - Three clients, one entry. Client 0 waits with a counted lookup to R. Client 1's uncounted grants move
+       the pointer to client 2, whose counted lookup to a new row takes each entry that a drain frees.
+     - count_full, second phase
+   * - Update held while counts are pending for its row (fault 3)
+     - A partial update to R heads its queue. A counted lookup to R is granted while R's drain is in flight,
+       so a count is pending again when the drain ends, and the update waits past 18 edges.
+     - count_update, first phase
+   * - Count room not checked (fault 1)
+     - Counted lookups to R in three consecutive cycles. The third count reaches an entry that is already at
+       its limit.
+     - count_hot, first phase
+   * - Room from the stored count only, entry taken at arrival (fault 2)
+     - R's entry holds one count below its limit. Counted lookups to R at two consecutive edges both see
+       room, and the second count overflows the entry.
+     - count_hot, second phase
+   * - Drain with a counted lookup of its row in the pipeline (fault 4)
+     - A counted lookup to R at g, an age drain of R at g + 1 frees the entry, and R's count arrives at g + 2
+       without an entry.
+     - count_hot, second phase
+   * - Full update keeps the pending counts (fault 5)
+     - A count is pending for R when a full update of R is granted. A later partial update takes it and adds
+       it to the new word, whose counter then holds a count of the old entry.
+     - count_update, full masks
+   * - Drain not entered into the in-flight table (fault 6)
+     - Drain of R at g and a partial update of R granted at g + 1, two writers of R in flight.
+     - count_update, first phase
+   * - Counter wraps instead of saturating (fault 7)
+     - A drain adds 2 counts to a counter of 1, which wraps to 0.
+     - count_hot, third phase
+   * - Update wait one edge short (count_update_17)
+     - One entry. The observed partial update to R waits behind a partial update to R and an overdue scrub
+       read of R. In each hold a counted lookup to the other row fills the buffer, so a full-buffer drain is
+       granted ahead of the update head as the hold ends, and its write slot follows 3 cycles later.
+     - count_update, first phase
+   * - Visibility one edge short (port_visible_33)
+     - Two partial updates ahead of the observed beat each meet a full-buffer drain ahead of their grant, as
+       in the trace above, and the observed beat leaves the top's buffer with the credit that the first of
+       them returns.
+     - count_update, second phase
+
+The base revision's models leave out the top's update skid buffer, output register and credit counters, the
+client's credit loop, the allocator and the response order. They run at reduced sizes (2 rows, 2 clients, client
+queue depth 1, 2 output slots, scrub intervals of 4 or 8 cycles, versions modulo 4) and do not assert round-robin
+fairness. The code itself, the INJECT register, the error counters, the table clear after reset and a reset in
+mid-traffic are not modelled.
+
+The final revision's model leaves out the output buffer, which counting does not change, and uncorrectable words,
+because a drain poisons them on the read-modify-write path that the base model and the bench run ecc cover. A
+partial mask that covers only part of bytes 12 to 14 is not modelled. The counted-lookup runs have 3 clients and no
+updates, and their bound of 7 grants is not a bound for 8 clients. The top's buffer is modelled for one sub-bank,
+with a beat to another sub-bank ahead replaced by the measured hold. The entry limit of 15 and the 24-bit counter
+are represented by 2 counts and a 2-bit counter, and more than 2 entries are not checked.
 
 12. Sign-off
 ============

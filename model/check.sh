@@ -65,12 +65,12 @@ if [ "$expect" = pass ]; then
     echo "PASS $name: $states states, $seconds s"
     exit 0
   fi
-  echo "FAIL $name: $(grep -m1 -E 'failed|error:|Assertion|deadlock' "$log")"
+  echo "FAIL $name: $(grep -m1 -E 'failed|undefined|out of range|deadlock' "$log")"
   exit 1
 fi
 if [ "$status" -ne 0 ] && grep -q "$expect" "$log"; then
   echo "PASS $name: reports \"$expect\" as expected, $states states, $seconds s"
   exit 0
 fi
-echo "FAIL $name: expected \"$expect\", got: $(grep -m1 -E 'failed|error|Assertion' "$log" || echo 'no error')"
+echo "FAIL $name: expected \"$expect\", got: $(grep -m1 -E 'failed|undefined|out of range|deadlock' "$log" || echo 'no error')"
 exit 1
