@@ -74,6 +74,17 @@ module lmt_tile_tb;
   localparam int  MIXED_CYCLES       = 3000;
   localparam int  MIXED_GAP          = 4;
   localparam int  RESET_ROUNDS       = 10;
+  localparam int  BURST_ROW          = 40;
+  localparam int  BURST_ROUNDS       = 64;
+  localparam int  BURST_GAP          = 16;
+  localparam int  AGED_ROW           = 120;
+  localparam int  AGE_EARLY          = 72;
+  localparam int  AGE_LATE           = 130;
+  localparam int  HELD_ROW           = 130;
+  localparam int  HELD_COUNTS        = 6;
+  localparam int  RACE_ROW           = 140;
+  localparam int  RACE_FIRST         = -2;
+  localparam int  RACE_LAST          = 12;
 `else
   localparam bit  FINAL_REVISION     = 1'b0;
 `endif
@@ -2936,6 +2947,314 @@ module lmt_tile_tb;
                        subbank, last_dirty, first_clean));
     endtask
 
+    // Every client sends uncounted lookups in every cycle to rows of its own
+    // sub-bank, client c to sub-bank (c + shift) % 8, so that no sub-bank has
+    // an idle cycle in which to drain an entry.
+    static function automatic void busy_subbanks(int shift);
+      for (int c = 0; c < CLIENTS; c++) begin
+        client_rows[c].delete();
+        for (int r = 0; r < BACKGROUND_ROWS; r++)
+          client_rows[c].push_back(make_index(BACKGROUND_ROW + r, (c + shift) % SUBBANKS));
+      end
+      fresh_clients = '0;
+      count_one_in  = 0;
+      gen_clients   = 8'hFF;
+      gen_rate      = 100;
+      gen_mode      = GEN_CLIENTS;
+    endfunction
+
+    static function automatic int settled_counter(logic [11:0] index);
+      int low;
+      int high;
+      bit known;
+      table_model.settled_range(index, low, high, known);
+      return low;
+    endfunction
+
+    // ========================================================================
+    // Final revision: lookup rate beside the combining buffer
+    // ========================================================================
+
+    // Each client sends a burst of lookups to its own sub-bank, which has no
+    // other request. A burst opens with counted lookups to two new rows, A
+    // and R, which fill the buffer, so A is drained, and the drain's read and
+    // write take two cycles. The next counted lookup to R reaches the head
+    // while both entries are taken and may wait one cycle. The burst then
+    // either goes on with counted lookups to R alone, or after four of them
+    // sends a counted lookup to a third row B, which fills the buffer again
+    // and costs the drain of R, and uncounted lookups, which never wait for
+    // room. Lookups queued behind the head in the second kind meet the buffer
+    // full. Every other lookup is granted when it reaches the head. Bursts of
+    // 13 and 14 lookups take turns, which moves each queue's slots on between
+    // the bursts of one kind.
+    static task automatic count_bursts(string what);
+      logic [11:0] rows [$];
+      logic [11:0] row_a;
+      logic [11:0] row_r;
+      logic [11:0] row_b;
+      bit          repeated [CLIENTS];
+      int          subbank [CLIENTS];
+      int          size [CLIENTS];
+      int          seen;
+      int          lost;
+      int          allowed;
+      int          worst [2];
+      longint      first;
+      longint      last;
+      csr_write(ADDR_SCRUB_INTERVAL, 32'h0);
+      worst = '{0, 0};
+      for (int round = 0; round < BURST_ROUNDS; round++) begin
+        observe = 1'b1;
+        observations.delete();
+        for (int c = 0; c < CLIENTS; c++) begin
+          subbank[c]  = (c + round / 8) % SUBBANKS;
+          repeated[c] = (c + round) % 2 == 0;
+          size[c]     = repeated[c] ? 13 : 14;
+          row_a       = make_index(BURST_ROW + 3 * (round % 8), subbank[c]);
+          row_r       = make_index(BURST_ROW + 3 * (round % 8) + 1, subbank[c]);
+          row_b       = make_index(BURST_ROW + 3 * (round % 8) + 2, subbank[c]);
+          lookup_counted(c, row_a);
+          for (int k = 1; k < size[c]; k++)
+            if (repeated[c] || k < 6)
+              lookup_counted(c, row_r);
+            else if (k == 6)
+              lookup_counted(c, row_b);
+            else
+              lookup_index_direct(c, make_index(BURST_ROW + 24 + k, subbank[c]));
+          if (!(row_a inside {rows}))
+            rows.push_back(row_a);
+          if (!(row_r inside {rows}))
+            rows.push_back(row_r);
+          if (!(row_b inside {rows}))
+            rows.push_back(row_b);
+        end
+        wait_lookups();
+        wait_cycles(BURST_GAP);
+        observe = 1'b0;
+
+        // Two cycles for each drain and one for the wait at the head
+        for (int c = 0; c < CLIENTS; c++) begin
+          seen  = 0;
+          first = 64'h7FFF_FFFF_FFFF_FFFF;
+          last  = 0;
+          foreach (observations[n])
+            if (observations[n].client == c) begin
+              seen++;
+              if (observations[n].accepted < first)
+                first = observations[n].accepted;
+              if (observations[n].answered > last)
+                last = observations[n].answered;
+            end
+          lost    = int'(last - first) - (size[c] - 1) - (LATENCY_NOMINAL + 1);
+          allowed = repeated[c] ? 3 : 5;
+          if (lost > worst[repeated[c]])
+            worst[repeated[c]] = lost;
+          if (seen != size[c] || lost > allowed)
+            fail($sformatf("%s, burst of %0d lookups of client %0d alone on sub-bank %0d, %s: %0d answered, the last %0d cycles after the first acceptance, %0d cycles lost against one grant per cycle, at most %0d allowed",
+                           what, size[c], c, subbank[c], repeated[c] ? string'("counted to one row") : string'("counted to three rows, then uncounted"),
+                           seen, last - first, lost, allowed));
+        end
+      end
+      $display("%s: %0d rounds of bursts, at most %0d cycles lost with counted lookups to one row and %0d with three rows",
+               what, BURST_ROUNDS, worst[1], worst[0]);
+      settle();
+      expect_counters(rows, 1'b1, $sformatf("%s, after the bursts", what));
+    endtask
+
+    // A count waits in its entry while the sub-bank serves lookups in every
+    // cycle, and the entry is drained at the age threshold, 64 to 130 cycles
+    // after its grant. Lookups answered within AGE_EARLY cycles of the
+    // counted lookup's acceptance return the counter without the count, and
+    // lookups accepted AGE_LATE cycles or more after its response return it
+    // with the count. The first round takes entry 1 behind a row in entry 0,
+    // which the full buffer drains at once, and the second round entry 0.
+    static task automatic aged_counts(string what);
+      logic [11:0] rows [CLIENTS];
+      logic [11:0] checked [$];
+      int          stored [CLIENTS];
+      int          probes [4];
+      int          shift;
+      int          value;
+      int          judged;
+      bit          found;
+      longint      accepted;
+      longint      answered;
+      longint      start;
+      csr_write(ADDR_SCRUB_INTERVAL, 32'h0);
+      probes = '{24, 40, 160, 220};
+      shift  = $urandom_range(0, SUBBANKS - 1);
+      busy_subbanks(shift);
+
+      // both entries free for two ticks of the age counter
+      wait_cycles(2 * 64 + 16);
+      judged = 0;
+      for (int round = 0; round < 2; round++) begin
+        observe = 1'b1;
+        observations.delete();
+        for (int c = 0; c < CLIENTS; c++) begin
+          rows[c]   = make_index(AGED_ROW + 2 * round, (c + shift) % SUBBANKS);
+          stored[c] = settled_counter(rows[c]);
+          if (round == 0) begin
+            lookup_counted(c, make_index(AGED_ROW + 1, (c + shift) % SUBBANKS));
+            checked.push_back(make_index(AGED_ROW + 1, (c + shift) % SUBBANKS));
+          end
+          lookup_counted(c, rows[c]);
+          checked.push_back(rows[c]);
+        end
+        start = cycle;
+        foreach (probes[p]) begin
+          wait_cycle(start + probes[p]);
+          for (int c = 0; c < CLIENTS; c++)
+            lookup_index_direct(c, rows[c]);
+        end
+        wait_cycles(2 * LATENCY_TARGET);
+        observe = 1'b0;
+
+        // The first response of the row is that of the counted lookup, the
+        // others are probes.
+        for (int c = 0; c < CLIENTS; c++) begin
+          found    = 1'b0;
+          accepted = 0;
+          answered = 0;
+          foreach (observations[n])
+            if (observations[n].client == c && observations[n].index == int'(rows[c])) begin
+              if (!found) begin
+                found    = 1'b1;
+                accepted = observations[n].accepted;
+                answered = observations[n].answered;
+                continue;
+              end
+              value = counter_of(observations[n].entry);
+              if (observations[n].answered <= accepted + AGE_EARLY) begin
+                judged++;
+                if (value != stored[c])
+                  fail($sformatf("%s: index %03h counter %06h in a lookup answered %0d cycles after the counted lookup's acceptance, expected %06h without its count, which waits for the age threshold",
+                                 what, rows[c], value, observations[n].answered - accepted, stored[c]));
+              end
+              if (observations[n].accepted >= answered + AGE_LATE) begin
+                judged++;
+                if (value != stored[c] + 1)
+                  fail($sformatf("%s: index %03h counter %06h in a lookup accepted %0d cycles after the counted lookup's response, expected %06h with its count drained at the age threshold",
+                                 what, rows[c], value, observations[n].accepted - answered, stored[c] + 1));
+              end
+            end
+        end
+      end
+      $display("%s: %0d probes of rows with a count waiting for the age threshold", what, judged);
+      if (judged != 2 * CLIENTS * $size(probes))
+        fail($sformatf("%s: %0d of %0d probes fell in the windows that they check", what, judged,
+                       2 * CLIENTS * $size(probes)));
+      gen_mode = GEN_IDLE;
+      settle();
+      expect_counters(checked, 1'b1, $sformatf("%s, after the aged entries", what));
+    endtask
+
+    // ========================================================================
+    // Final revision: updates against held and draining counts
+    // ========================================================================
+
+    // Counts held in an entry while the sub-bank serves lookups in every
+    // cycle meet a full update or a partial update over all of bytes 12 to
+    // 14. The update takes them and drops them, so the counter is the beat's.
+    // The first round holds the row in entry 1 behind a row in entry 0, which
+    // the full buffer drains at once, and the second round in entry 0.
+    static task automatic held_counts(string what);
+      logic [11:0] rows [CLIENTS];
+      logic [11:0] checked [$];
+      int          shift;
+      int          waited;
+      bit          open;
+      csr_write(ADDR_SCRUB_INTERVAL, 32'h0);
+      shift = $urandom_range(0, SUBBANKS - 1);
+      busy_subbanks(shift);
+      wait_cycles(20);
+      for (int round = 0; round < 2; round++) begin
+        for (int c = 0; c < CLIENTS; c++) begin
+          rows[c] = make_index(HELD_ROW + 2 * round, (c + shift) % SUBBANKS);
+          if (round == 0) begin
+            lookup_counted(c, make_index(HELD_ROW + 1, (c + shift) % SUBBANKS));
+            checked.push_back(make_index(HELD_ROW + 1, (c + shift) % SUBBANKS));
+          end
+          for (int k = 0; k < HELD_COUNTS; k++)
+            lookup_counted(c, rows[c]);
+          checked.push_back(rows[c]);
+        end
+
+        // every count answered, and still well short of the age threshold
+        waited = 0;
+        do begin
+          wait_cycles(1);
+          waited++;
+          open = 1'b0;
+          foreach (rows[c])
+            if (directed[c].size() != 0 || (lk_req_valid[c] && lk_req_count[c]) ||
+                table_model.counted_open[rows[c]] != 0)
+              open = 1'b1;
+        end while (open && waited < 200);
+        if (open)
+          fail($sformatf("%s: counted lookups still open %0d cycles after they were sent", what, waited));
+        for (int c = 0; c < CLIENTS; c++)
+          send_update(rows[c], (c % 2 == 0) ? 15'h7FFF : counter_mask(),
+                      entry_with_counter($urandom_range(0, 32'hFFFF00)));
+        wait_updates();
+        wait_cycles(VISIBILITY);
+      end
+      gen_mode = GEN_IDLE;
+      settle();
+      expect_counters(checked, 1'b1, $sformatf("%s, counts held under lookups, then a write over the counter", what));
+    endtask
+
+    // A counted lookup to a new row of an idle sub-bank, whose entry drains
+    // in the first idle cycle once the count has arrived, and an update to
+    // the row accepted RACE_FIRST to RACE_LAST cycles after the lookup, so
+    // that the update reaches its queue in every cycle around the drain's
+    // grant. Every client is on its own sub-bank. Half of the updates keep
+    // the counter, which must then hold the count exactly, and half replace
+    // the entry, which must not be lost to the drain's write.
+    static task automatic drain_against_update(string what);
+      logic [11:0] rows [CLIENTS];
+      beat_t       beats [CLIENTS];
+      logic [11:0] kept [$];
+      logic [11:0] replaced [$];
+      longint      start;
+      int          round;
+      bit          keep;
+      csr_write(ADDR_SCRUB_INTERVAL, 32'h0);
+      round = 0;
+      for (int pass = 0; pass < 2; pass++)
+        for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+          for (int c = 0; c < CLIENTS; c++) begin
+            rows[c]  = make_index(RACE_ROW + round, (c + round) % SUBBANKS);
+            keep     = (c + pass) % 2 == 0;
+            beats[c] = make_beat(rows[c], keep ? carry_mask() : 15'h7FFF, random_entry(), -1);
+            if (keep)
+              kept.push_back(rows[c]);
+            else
+              replaced.push_back(rows[c]);
+          end
+
+          // Lookups and beats are sent in the cycle after they are queued, 3
+          // cycles apart from one client to the next.
+          start = cycle + 1 - RACE_FIRST;
+          for (longint t = start + RACE_FIRST; t <= start + 3 * (CLIENTS - 1) + RACE_LAST; t++) begin
+            wait_cycle(t);
+            for (int c = 0; c < CLIENTS; c++) begin
+              if (t == start + 3 * c)
+                lookup_counted(c, rows[c]);
+              if (t == start + 3 * c + offset)
+                upd_queue.push_back(beats[c]);
+            end
+          end
+          wait_updates();
+          wait_lookups();
+          wait_cycles(BURST_GAP);
+          round++;
+        end
+      settle();
+      expect_counters(kept, 1'b1, $sformatf("%s, updates that keep the counter around a drain", what));
+      expect_counters(replaced, 1'b0, $sformatf("%s, full updates around a drain", what));
+    endtask
+
     // ========================================================================
     // Test: counted lookups against updates
     // ========================================================================
@@ -3056,6 +3375,13 @@ module lmt_tile_tb;
       if (late != 0 || timed != probes)
         fail($sformatf("count_update: %0d of %0d timed lookups accepted, %0d of them not %0d to %0d cycles after their beat",
                        timed, probes, late, VISIBILITY, VISIBILITY + 2));
+
+      // Updates against counts held under lookups and against drains. A
+      // core reset first clears the counters that the cases above left open.
+      core_reset(RESET_CYCLES);
+      wait_ready();
+      held_counts("count_update");
+      drain_against_update("count_update");
     endtask
 
     // ========================================================================
@@ -3222,6 +3548,11 @@ module lmt_tile_tb;
         settle();
         expect_counters(checked, 1'b1, $sformatf("count_hot, spaced counted lookups on the row, others at %0d%%", gen_rate));
       end
+
+      // single counts under lookups in every cycle, and bursts of one client
+      // on each sub-bank
+      aged_counts("count_hot");
+      count_bursts("count_hot");
     endtask
 
     // ========================================================================

@@ -144,6 +144,12 @@ final-bench-fails: $(TB_CELLS) $(TB_BENCH) tb/tb.mk
 	$(call final_bench_case,final_bench_drain_holds_lookups,workload_counted,sustained [0-9.]* lookups per cycle with one in eight counted)
 	$(call final_bench_case,final_bench_counted_late,workload_counted,workload_counted$(comma) counted lookup: opcode)
 	$(call final_bench_case,final_bench_selftest,count_mixed,count_mixed$(comma) after mixed traffic: index [0-9a-f]* counter,+count_selftest)
+	$(call final_bench_case,final_bench_room_second_entry,count_hot,count_hot$(comma) burst of 13 lookups of client [0-7] alone on sub-bank [0-7]$(comma) counted to one row)
+	$(call final_bench_case,final_bench_next_count_stale,count_hot,count_hot$(comma) burst of 14 lookups of client [0-7] alone on sub-bank [0-7]$(comma) counted to three rows)
+	$(call final_bench_case,final_bench_entries_never_age,count_hot,count_hot: index [0-9a-f]* counter [0-9a-f]* in a lookup accepted)
+	$(call final_bench_case,final_bench_age_not_cleared,count_hot,count_hot: index [0-9a-f]* counter [0-9a-f]* in a lookup answered)
+	$(call final_bench_case,final_bench_update_skips_entry1,count_update,count_update$(comma) counts held under lookups$(comma) then a write over the counter: index)
+	$(call final_bench_case,final_bench_push_row_bit3,count_update,count_update$(comma) updates that keep the counter around a drain: index)
 
 # ============================================================================
 # Four-state check (Icarus)
