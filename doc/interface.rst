@@ -205,14 +205,22 @@ last written to it plus the counts since (section 8).
 
 A counted lookup is answered like an uncounted one, 9 cycles after its acceptance without conflicts, while its
 sub-bank's combining buffer has a free entry and no entry has reached 15 counts. Otherwise it can wait at the head
-of its client's queue until a drain or an update makes room (section 8). The final revision adds no port and no
-register, and every register, ID included, reads as in the base revision.
+of its client's queue until a drain or an update makes room (section 8). A lookup without the count flag never
+waits for room. A drain takes two cycles of its sub-bank, its read and its write 3 cycles later, and a counted
+lookup that reaches the head of its queue while both entries are taken can lose one more cycle. Apart from these,
+a lookup with room is granted in the cycle in which it reaches the head, so a client alone on an otherwise idle
+sub-bank has its lookups answered one per cycle, counted or not, except for those cycles. The final revision adds
+no port and no register, and every register, ID included, reads as in the base revision.
 
 A sub-bank drains an entry of its combining buffer only when both of its two entries are taken, when the entry
-holds 15 counts or has been held for at least 64 cycles, or in a cycle with no other request. Every pending count
-of a sub-bank is in the table 13 cycles after the later of its last lookup response and the 34th cycle after its
-last update beat was accepted. A core reset drops every pending count, and the table clear after it leaves every
-counter at 0 (section 9.1). A register reset alone changes no count.
+holds 15 counts or has been held for at least 64 cycles, or in a cycle with no other request. An entry that takes
+no more counts is drained 64 to 130 cycles after the grant of the counted lookup that took it, once its row is
+free, ahead of the lookups. While the sub-bank takes a lookup in every cycle and nothing else, a lookup of the row
+answered within 72 cycles of that counted lookup's acceptance therefore returns the counter without its count, and
+one accepted 130 or more cycles after its response returns the counter with it. Every pending count of a sub-bank
+is in the table 13 cycles after the later of its last lookup response and the 34th cycle after its last update
+beat was accepted. A core reset drops every pending count, and the table clear after it leaves every counter at 0
+(section 9.1). A register reset alone changes no count.
 
 4. Table and Code Word
 ======================

@@ -908,10 +908,17 @@ count_update        One update in 8 cycles to row R for 2,000 cycles, with masks
                     one that covers them and a full mask. Then, 16 times, two partial updates to row S of sub-bank
                     X and a third beat to X, which waits in the top's buffer for a credit, and a beat U to row R of
                     sub-bank Y, while counted lookups to other rows keep both combining buffers full and both
-                    scrubbers run at interval 1. Checks: client 0's lookups accepted 32 to 34 cycles after a beat
-                    see its update, the update stream never stalls, and every counter equals the counted lookups to
-                    it (masks that leave bytes 12 to 14 alone) or lies in the range that the interface document
-                    allows.
+                    scrubbers run at interval 1. After a core reset, with each client on a sub-bank of its own
+                    and the scrubber stopped, a client sends six counted lookups to a row among uncounted lookups
+                    in every cycle, then a full update or a partial one over bytes 12 to 14 to the row, once with
+                    the row in entry 1 and once in entry 0. Last, a counted lookup to a new row of an idle
+                    sub-bank and an update to the row accepted 2 cycles before to 12 cycles after it, with a full
+                    mask or one that leaves bytes 12 to 14 alone, so that the update reaches its queue in every
+                    cycle around the drain. Checks: client 0's lookups accepted 32 to 34 cycles after a beat see
+                    its update, the update stream never stalls, every counter equals the counted lookups to it
+                    (masks that leave bytes 12 to 14 alone) or lies in the range that the interface document
+                    allows, an update over the counter drops the counts held for its row, and no update is lost
+                    to a drain.
 count_full          Clients 6 and 7 keep one sub-bank busy with uncounted lookups, so that its scrub reads turn
                     overdue, and the read of row 0, which holds a single-bit error, is timed by client 5's lookups
                     of it. The read of row 2j then falls 256 j cycles later. Row 2j takes two counts 40 cycles
@@ -926,8 +933,15 @@ count_full          Clients 6 and 7 keep one sub-bank busy with uncounted lookup
 count_hot           All eight clients send counted lookups to row R of one sub-bank in every cycle for 1,000
                     cycles. Then client 0 sends counted lookups to R at spacings of 1 to 4 cycles while the others
                     send counted lookups to 16 other rows of the sub-bank, in 12% of the cycles and then in every
-                    cycle. Checks: every lookup is answered, and every counter equals the counted lookups to it
-                    after each pause.
+                    cycle. Then each client is on a sub-bank of its own, with the scrubber stopped. A client sends
+                    one counted lookup among uncounted lookups in every cycle, once with the row in entry 1 and
+                    once in entry 0, and lookups of the row 24 to 220 cycles later. Last come 64 rounds of bursts
+                    to otherwise idle sub-banks: counted lookups to new rows A and R, then 11 more to R, or 4 more
+                    to R, one to a new row B and 7 uncounted lookups. Checks: every lookup is answered, every
+                    counter equals the counted lookups to it after each pause, the counter read by the later
+                    lookups follows the age bounds of the interface document (section 3.6), and a burst loses at
+                    most 3 or 5 cycles against one response per cycle (two for each drain and one for a counted
+                    lookup that reaches the head while both entries are taken).
 count_mixed         Every client looks up 24 rows in every cycle, half of them through hashed keys and all of them
                     also directly and with reserved opcodes, half of the lookups counted, while one beat in 4
                     cycles carries a mask of each kind for 3,000 cycles and the scrubber runs at interval 1 over
@@ -981,7 +995,10 @@ that keeps the counter, a counter that wraps, a scrub write-back kept while coun
 read that waits for an idle cycle, a scrub that never writes back, drains that count no error event, write nothing
 over a corrected word or do not poison, a reserved opcode that keeps its count flag, the first counted lookup after
 a core reset dropped, lookups held for five cycles after each drain, and a counted lookup made ready one cycle
-late.
+late. Six more repeat mutants that earlier versions of the bench let through: entry 1 that refuses a count in the
+cycle after one, the next head's count flag read also from a stale queue slot, an update pushed into its queue
+compared with the entries on a wrong row, an update that leaves the counts of entry 1, entries that never age,
+and an entry taken with the age of its last use.
 
 Two of the model's faults were planted in the RTL and not exposed by any traffic tried at the ports: the
 round-robin pointer that moves past a counted lookup without room, and the full-buffer drain ranked above the
