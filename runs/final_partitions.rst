@@ -123,3 +123,82 @@ sign-off gives ``SIGNOFF PASS lmt_client_final`` (28 checks, recorded with ``--r
 the same bench is given in the run record Fifth Pass, section 5. The planted-fault cases
 (``make final-bench-fails``) were not repeated after the change.
 
+
+7. Mutant Survivors of the Final Bank
+=====================================
+
+The final bank's sign-off stayed open on its mutant score alone: 24 of 30 caught (80%, at least 85%), and 17 of
+20 in control logic. Every survivor lay in logic that the final revision adds or changes. Most only moved a grant
+by a cycle or kept a count in its entry for longer, which the counting runs did not see: they judged counters
+after each pause and the timing of no lookup, and none of their updates over the counter met counts waiting in
+entry 1.
+
+Each survivor was read in the final RTL and answered with a check of what the interface document states at the
+ports. Section 3.6 of that document now also gives the rules that the new checks need: a drain takes two cycles
+of its sub-bank, a lookup with room is granted when it reaches the head and one without the count flag never
+waits for room, and an entry that takes no more counts is drained 64 to 130 cycles after its grant. The table
+below lists the survivors and the checks that now catch them. Each check has a planted fault in
+``tests/cases/final_bench_*.patch``. The mutant check replaces the bank module in all four banks, so each change
+acts in the named sub-bank of every bank.
+
+========= ===================================================== ===============================================
+Mutant    Change                                                Check that catches it
+========= ===================================================== ===============================================
+23        limit of entry 1 taken as reached after every count   count_hot, bursts to one row: 13 cycles lost,
+          to it (first sub-bank)                                at most 3 allowed
+30        count flag of the next head also read from slot 2     count_hot, bursts to three rows: 6 cycles
+          of client 1's queue (first sub-bank)                  lost, at most 5 allowed
+25        pushed update compared with entry 0 on a row with     count_update, update swept around a drain:
+          bit 3 inverted (first sub-bank)                       the drain's count lost
+27, 98    update never takes the counts of entry 1 (second      count_update, counts held under lookups:
+          and first sub-bank)                                   counter 6 above the full update's
+95        age counter never ticks (first sub-bank)              count_hot, lookups 149 cycles after the count
+                                                                return the counter without it
+106       entry 1 taken without clearing its age (second        count_hot, lookups 36 cycles after the count
+          sub-bank)                                             return the counter with it
+========= ===================================================== ===============================================
+
+The mutant check was then run alone on the bench of c4dc33e with ``signoff run signoff/final/lmt_bank.toml --only
+mutants -j 4``, twice, the second time without the pending row. The draw was the same in both runs. The first
+left control mutant 103 (the reset of entry 1's row in the first sub-bank) undecided by its proof, and the second proved it
+equal.
+
+====================================== ======================== ============================================
+Figure                                 Run of 08c35b3           Runs of c4dc33e
+====================================== ======================== ============================================
+mutants caught                         24 of 30 (80%)           28 of 30 (93.3%), both runs
+control mutants caught                 17 of 20 (85%)           19 of 20 (95%), then 20 of 20 (100%)
+survivors                              4, 23, 24, 25, 27, 30,   4, 24 (and 103 in the first run)
+                                       95, 98, 106
+verdict of the check                   FAIL (open)              PASS
+====================================== ======================== ============================================
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 277 s
+           note: survivor 4 (all): ...lmt_clock_gate.sv:12: ... clk inverted at pin CLK of
+                 g_subbank[0].u_subbank.g_queue[5].u_queue.g_slot[1].u_gate.u_icg
+           note: survivor 24 (all): bit 1 of a constant inverted in 'memwr_v2', in the logic of
+                 g_subbank[0].u_subbank.u_combine.age (Yosys's $memwr_v2, pin DATA, bit 1 of 2)
+
+Two survivors change no output and stay listed. Mutant 4 inverts the clock at the gate of slot 1 in client 5's
+queue, so the slot takes the push bus at the falling edge, half a cycle early. The gate opens only while the slot
+is free, and a free slot's fields are read by nothing that reaches a register. The same mutant survived at the
+base and is proved equal there by ``make formal`` (run record RTL Freeze, section 3). Mutant 24 resets entry 0's
+age to 2 instead of 0. The age is read only through a valid entry, and an entry turns valid only when it is taken,
+which clears the age. Sign-off's proofs decide neither: the one of mutant 24 stops at its conflict limit, and that
+of mutant 4 compares a combinational model, in which the inverted clock differs. Scratch proofs of the final RTL,
+not kept, passed for both with SymbiYosys (abc pdr): the final request queue against mutant 4, with the base
+proof's harness widened to the count flag, the room inputs and ``head_ready``, in 30 s, and the combining buffer
+against mutant 24 with every input free after a reset, in 14.5 min. Each failed within 25 s on a changed design
+that differs at its ports.
+
+With the new checks ``make final-bench`` passes all 19 runs (6.05 counted lookups a cycle), and the chained run
+of count_hot, count_update, count_full and count_scrub passes on the RTL at 8 seeds from 2 random starts each.
+count_hot takes 0.67 s and count_update 0.58 s of simulation, against 0.24 s each before. ``make
+final-bench-fails`` rejects all 31 cases, the 25 of section 6 repeated for the first time after the bench fix and
+the 6 new ones, and ``make bench`` passes its 9 runs on the base RTL. On the bank's configuration, ``--only
+design,bench,coverage`` passes (15 of 15 bench items, 16.6 s of RTL simulation for the 12 runs against 11.5 s
+before, 100% of lines and branches, 5.99 counted lookups a cycle), and so does ``--only gatesim`` (24 of 24
+items). The bank's other checks, and the final client's and tile's bench checks, were not repeated on the new
+bench.
