@@ -18,6 +18,27 @@ lmt_bank,setup_slack_ns,0.002305
 lmt_bank,synth_cells,18515
 lmt_bank,timed_endpoints,30175
 lmt_bank,wire_length_um,171131
+lmt_bank_final,bench_counted_lookup_latency_cycles,9
+lmt_bank_final,bench_counted_lookups_per_cycle,5.99
+lmt_bank_final,bench_hotspot_lookups_per_cycle,1
+lmt_bank_final,bench_lookup_latency_cycles,9
+lmt_bank_final,bench_lookups_per_cycle,6.93
+lmt_bank_final,bench_permutation_lookups_per_cycle,8
+lmt_bank_final,bench_scrub_interval1_lookups_per_cycle,7
+lmt_bank_final,bench_update_beats_per_cycle,0.85
+lmt_bank_final,bench_visibility_bound_cycles,5
+lmt_bank_final,cell_area_um2,4721.51
+lmt_bank_final,core_area_um2,14093
+lmt_bank_final,die_area_um2,14219.3
+lmt_bank_final,excepted_endpoints,0
+lmt_bank_final,exceptions,1
+lmt_bank_final,hold_slack_ns,0.008594
+lmt_bank_final,period_ns,1
+lmt_bank_final,power_mw,29.7949
+lmt_bank_final,setup_slack_ns,0.016288
+lmt_bank_final,synth_cells,20999
+lmt_bank_final,timed_endpoints,31475
+lmt_bank_final,wire_length_um,190153
 lmt_client,bench_hotspot_lookups_per_cycle,1
 lmt_client,bench_lookup_latency_cycles,9
 lmt_client,bench_lookups_per_cycle,6.95
