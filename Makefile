@@ -107,7 +107,14 @@ build/$(1)/eco.inputs: build/$(1)/5_route.odb $(FLOW_LIB) flow/lib/eco.tcl flow/
 build/$(1)/5_eco.odb: build/$(1)/eco.inputs
 	LEVEL=$(1) $(OPENROAD) -log build/$(1)/5_eco.log flow/lib/eco.tcl
 
-build/$(1)/final.inputs: build/$(1)/5_eco.odb $(FLOW_LIB) flow/lib/final.tcl flow/lib/gds.py \
+build/$(1)/swap.inputs: build/$(1)/5_eco.odb $(FLOW_LIB) flow/lib/swap.tcl flow/lib/checks.tcl flow/lib/report.tcl \
+    flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
+	$$(hash_inputs)
+
+build/$(1)/5_swap.odb: build/$(1)/swap.inputs
+	LEVEL=$(1) $(OPENROAD) -log build/$(1)/5_swap.log flow/lib/swap.tcl
+
+build/$(1)/final.inputs: build/$(1)/5_swap.odb $(FLOW_LIB) flow/lib/final.tcl flow/lib/gds.py \
     constraints/$(1).func.sdc $(3:.lef=.gds) FORCE
 	$$(hash_inputs)
 

@@ -125,6 +125,13 @@ proc unchanged {places inst} {
   expr {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getMaster] {*}[$inst getLocation]]}
 }
 
+# Nets that the repair touches are timed on their placement, not on
+# wire-load models, and the others stay extracted.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/5_eco_before.spef
+}
+
 remove_fillers
 set before [cell_places]
 set placed {}

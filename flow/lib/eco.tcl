@@ -199,22 +199,60 @@ proc balance_clock {tolerance step} {
     }
   }
 
+  # A leaf that has the stronger buffer already and still reaches sinks
+  # with a slow edge hands those sinks to a buffer of their own, fed from
+  # the leaf's input and placed among them: in the fifth pass a BUFx12 leaf
+  # gave the core reset synchronizer 71.45 ps at TT over its long wire.
+  set split 0
   foreach head [dict keys $arrivals] {
     set inst [$block findInst $head]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $::clock_leaf_buffer} continue
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ni [list $::clock_leaf_buffer $::clock_mid_buffer]} continue
     set worst 0.0
+    set slow  {}
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {[$iterm isOutputSignal]} continue
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      set pin  [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $::eco_clock_split_slew_ps} {
+        lappend slow $iterm
+      }
     }
-    if {$worst > $::eco_clock_slew_ps} {
+    if {[[$inst getMaster] getName] eq $::clock_leaf_buffer} {
+      if {$worst <= $::eco_clock_slew_ps} continue
       $inst swapMaster [[ord::get_db] findMaster $::clock_mid_buffer]
       incr sized
+      set slow [lmap iterm $slow {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slew_max] <= $::eco_clock_split_slew_ps} continue
+        set iterm
+      }]
     }
+    if {[llength $slow] == 0} continue
+    set xs {}
+    set ys {}
+    foreach iterm $slow {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set source [[$inst findITerm A] getNet]
+    set leaf   [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_leaf_buffer] clkeco_split_$split]
+    set net    [odb::dbNet_create $block clknet_split_$split]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $source
+    [$leaf findITerm Y] connect $net
+    foreach iterm $slow {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $leaf setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $leaf setPlacementStatus PLACED
+    lappend touched $source
+    incr split
   }
-  puts [format "clock balance: mean %.1f ps over %d pins, %d inner branches skewed for setup, %d delay buffers added, %d removed, %d leaves sized up" \
-    $mean [llength $all] $skewed $added $removed $sized]
+  puts [format "clock balance: mean %.1f ps over %d pins, %d inner branches skewed for setup, %d delay buffers added, %d removed, %d leaves sized up, %d split" \
+    $mean [llength $all] $skewed $added $removed $sized $split]
   return $touched
 }
 
@@ -315,6 +353,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   if {[info exists eco_register_skew_ps]} {
     skew_registers $eco_clock_step_ps $eco_register_skew_ps $eco_register_keep_ps
+  }
+
+  # Without a placement estimate, the repair commands took wire-load models
+  # for every net that they touched (EST-0027), and the fifth pass's last
+  # slew repair left 30 nets as they were. The estimate is made after the
+  # clock edits and the round's SPEF read over it, so that the nets that
+  # the round keeps stay extracted; made before the edits, it stopped the
+  # repair with EST-0104.
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/5_eco_before_$round.spef
   }
 
   # The round's new routes differ from the extraction that it repairs on,

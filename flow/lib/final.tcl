@@ -6,7 +6,7 @@ source flow/lib/openroad.tcl
 source flow/lib/report.tcl
 
 read_views {SS FF}
-read_db $build_dir/5_eco.odb
+read_db $build_dir/5_swap.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]

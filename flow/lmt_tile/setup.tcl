@@ -96,7 +96,10 @@ set route_repair_tns_pct  -1
 # as at placement. The tile takes one, since its routed clock branches and
 # long band wires differ most from their estimates.
 set eco_rounds            1
-set eco_slew_margin_pct   15
+# The round's new routes lengthened nets by up to 45% (bus_data[695] from a
+# bank pin, 25 to 36 fF), which took its loads from under the limit to
+# 455.7 ps in the fifth pass, so the round aims 30% below the limit.
+set eco_slew_margin_pct   30
 # The fourth pass's round left hold at -8.8 ps at FF and setup 31 ps worse
 # after its new routes than on the extraction that it repaired on (-54.8 ps),
 # so its repair aims beyond zero by these margins.
@@ -113,6 +116,9 @@ set eco_setup_margin_ps   20
 set eco_clock_tolerance_ps 10
 set eco_clock_step_ps     19
 set eco_clock_slew_ps     70
+# Sign-off's clock-pin slew limit is 60 ps at TT, which SS reads about 9%
+# slower (77.6 against 71.45 ps at the core reset synchronizer).
+set eco_clock_split_slew_ps 62
 set eco_useful_skew_ps    38
 # Registers whose inputs miss setup while the paths that they launch have
 # slack are clocked up to two steps later on their own (allocator counts in
@@ -121,3 +127,18 @@ set eco_useful_skew_ps    38
 # the banks then failed by 54 ps after the new routes.
 set eco_register_skew_ps  38
 set eco_register_keep_ps  30
+
+# ----------------------------------------------------------------------------
+# Threshold-voltage swaps on the routed database
+# ----------------------------------------------------------------------------
+
+# The round's new routes cost the allocator's grant loop about 35 ps, and
+# only swaps keep the wires that sign-off reads. Paths under the setup
+# margin get faster cells, flops first, and hold paths under the hold
+# margin slower ones. The flow's hold matched sign-off's to 0.1 ps in the
+# fifth pass, so the hold margin is small. SLVT stays under a fifth of the
+# cells, below the specification's quarter.
+set swap_setup_margin_ps  10
+set swap_hold_margin_ps   5
+set swap_slvt_share       0.20
+set swap_passes           3
