@@ -16,8 +16,8 @@ keeps the outline, the pins and the macro positions of the base.
 
 Neither revision is signed off. The base partitions' views below come from the signed-off bank (run record Second
 Pass) and the signed-off client (run record Third Pass), whose sign-off runs passed again on their current GDS in
-the fifth pass. The tile's figures come from its fifth pass (run record Fifth Pass), which left setup, hold,
-slew, one output budget and the clock-pin slew at the core reset synchronizer open. The final revision is covered in section 9. Every figure names its run, and
+the fifth pass and again in the sixth. The tile's figures come from its sixth pass (run record Sixth Pass),
+which left setup on the allocator and hold on 12 scan inputs open. The final revision is covered in section 9. Every figure names its run, and
 figures of the tile that are not final are marked so.
 
 2. Hand-off Views
@@ -88,7 +88,7 @@ Level          Insertion      Run
 ============== ============== ==============================================================
 ``lmt_bank``   250.7 ps       signed-off bank (run record Second Pass)
 ``lmt_client`` 334.9 ps       signed-off client (run record Third Pass)
-``lmt_tile``   663.8 ps       fifth pass, not signed off
+``lmt_tile``   674.1 ps       sixth pass, not signed off
 ============== ============== ==============================================================
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers`` in the SS session. It obstructs every
@@ -291,7 +291,7 @@ layers above    M6 to M9                   the top band's M6 signals and the gri
 =============== ========================== ===================================================
 
 ``make lmt_tile-targets`` checks the routed tile for cells, signal wires and supply shapes in the box, and
-``make targets-fails`` shows it rejecting each. On the routed tile of the fifth pass it found no instance and no
+``make targets-fails`` shows it rejecting each. On the routed tile of the sixth pass it found no instance and no
 net with routed or supply shapes on M1 to M5 in the box. The tile's LEF
 obstructs every layer over the whole outline (section 2.3), so the box does not show in the abstract, and the
 chip's placement of the monitor must take it from this section.
@@ -335,24 +335,24 @@ top of the tile's 3%.
 
 The measured drops and powers of the base revision are given below. All of them count the SRAMs at their typical
 view plus 3 mW each and are estimates. The partitions' figures come from their sign-off runs as repeated in the
-fifth pass, and the sums from ``make targets-ir`` on those runs and the tile's.
+fifth pass, and the sums from ``make targets-ir`` on those runs and the tile's of the sixth pass.
 
 ================================ ================================== ==========================================
 Figure                           Value                              Run
 ================================ ================================== ==========================================
 bank drop, VDD / VSS             0.31% / 0.22%, against 1.0%        bank sign-off, fifth pass
 client drop, VDD / VSS           0.24% / 0.21%, against 1.0%        client sign-off, fifth pass
-tile drop, VDD / VSS             0.86% / 0.55%, against 2.0%, at    tile sign-off, run record Fifth Pass
+tile drop, VDD / VSS             0.85% / 0.54%, against 2.0%, at    tile sign-off, run record Sixth Pass
                                  the client's west end
-bank and tile, VDD / VSS         1.166% / 0.767%, against 3.0%      IR sum on the runs above
-client and tile, VDD / VSS       1.098% / 0.751%, against 3.0%      IR sum on the runs above
+bank and tile, VDD / VSS         1.160% / 0.763%, against 3.0%      IR sum on the runs above
+client and tile, VDD / VSS       1.093% / 0.748%, against 3.0%      IR sum on the runs above
 bank power at TT                 29.13 mW                           bank sign-off, fifth pass
 client power at TT               10.0 mW                            client sign-off, fifth pass
-tile power at TT                 138.2 mW, 126.5 mW of it in the    tile sign-off, run record Fifth Pass
+tile power at TT                 138.2 mW, 126.5 mW of it in the    tile sign-off, run record Sixth Pass
                                  partitions
 ================================ ================================== ==========================================
 
-The tile's figures are not final, because its fifth pass is not signed off. The final revision's are pending
+The tile's figures are not final, because its sixth pass is not signed off. The final revision's are pending
 (section 9).
 
 8. Estimates from the SRAM's Typical View

@@ -1321,7 +1321,9 @@ before it, so the tile keeps those that it was routed with, and the change order
 partition's abstract with the one in the database: size, every pin shape and every obstruction. Any difference
 stops it, since the tile's wires would no longer fit the partition. The partitions' timing views are the final
 ones. On extracted parasitics at SS and FF the change order repairs slew and capacitance, then hold and setup,
-with the margins of the tile's own stages, and never removes a buffer of the base. Cells that the repair left
+with the margins of the tile's own stages, and never removes a buffer of the base. The nets that the repair
+touches are timed on their placement estimate, and the swap stage of the base (threshold-voltage swaps on the
+routed database) follows the route. Cells that the repair left
 alone are locked during legalization, so that only new and resized cells move. The detailed router of this
 release reads no wires of a routed database, so every signal net is then routed again from a new global route
 and, after fill, in detail, as in the route stage. No clock net is edited. The tile's tree was balanced against the base partitions' insertion delay, so the

@@ -87,6 +87,12 @@ client   sign-off    26d1f4c      +19.3    0         +6.1     0          0     3
 bank     sign-off    e44bcfc +    +16.3    0         +8.6     0          0     4,722      fifth_pass
 client   sign-off    e44bcfc +    +19.3    0         +6.1     0          0     3,184      fifth_pass
 tile     change ord  e44bcfc +    -44.3    -1,087    -18.7    0          0     n/a        fifth_pass
+tile     swap        cfbed72 ~    +10.9    0         -4.8     0          0     4,382      sixth_pass
+tile     sign-off    cfbed72 ~    +10.9    0         -4.7     0          0     4,382      sixth_pass
+tile     change ord  cfbed72      -103.1   -1,145    -4.7     0          0     4,410      sixth_pass
+tile     swap        cfbed72      -18.7    -131      -4.9     0          0     4,410      sixth_pass
+tile     sign-off    cfbed72      -18.7    -130      -4.7     0          0     4,410      sixth_pass
+bank     sign-off    fa4e7f1      +16.3    0         +8.6     0          0     4,722      sixth_pass
 ======== =========== ============ ======== ========= ======== ========== ===== ========== =====================
 
 The bank row of 126b03c is the placement that ``make ci`` ran on a clean clone of that commit, whose bank RTL,
@@ -104,6 +110,9 @@ SRAM clock fix (runs/partitions_routed.rst); the last two are its rebuild.
 
 The rows of bb35fae are the second pass on the outline of plan 6.6 (``runs/second_pass.rst``). The first client
 row of bb35fae is its build on the 11.61 um strip, the second on 12.69 um.
+
+``cfbed72 ~`` is the swap stage of that commit on the fifth pass's change-order database, whose round is that of
+0444a2a. The bank row of fa4e7f1 is the final bank's sign-off on that commit's final bench.
 
 The commit named is the one whose RTL, constraints and flow the run used. The placement runs of d4ac161 ran on the
 flow scripts of that commit before a renamed variable and reworded comments, which change no command.
