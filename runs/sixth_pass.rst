@@ -132,12 +132,32 @@ client gave ``SIGNOFF PASS lmt_client_final`` again on that bench. The partition
 swap stage's database, which passes theirs through unchanged; their stamps were recomputed and their GDS files
 are byte for byte those that were signed off (bank ``de0b4035``, client ``2d936248``, final bank ``303416ad``).
 
-5. Not Done
+5. Second Round, Not Adopted
+============================
+
+A second round ran on the same routed database in a copy of the build, with a hold margin of 25 ps and the slew
+margin back at 15%, on the reasoning that the estimate, not the margin, had been the cause of the slew misses.
+It inserted 1,014 hold buffers (577 before) and 87 slew buffers. The flow's own figures, with no sign-off run:
+
+=============================== ============ ============ ============ ==========
+Stage                           setup WNS    setup TNS    hold WNS     cells
+=============================== ============ ============ ============ ==========
+change-order round, extracted   -129.4 ps    -1,511 ps    -1.8 ps      29,744
+swap stage, final               +10.6 ps     0            -2.6 ps      29,744
+=============================== ============ ============ ============ ==========
+
+Setup met after 52 swaps, and the hold misses moved to the crossbar's scan inputs (-2.6 ps on
+``u_xbar.g_client[4].data_q[58]``), but 33 pins went over the slew limit again (worst 423.6 ps, again on
+``bus_data`` nets from bank pins). The estimate alone does not hold the bank pins' nets under the limit after the
+new routes, and the wider margin of section 3 does it at the cost of about 30 ps on the allocator, whose paths
+then carry more buffers. The round was not adopted; the tile of section 3 stands. A third round that buffers a
+bank pin's net next to the pin when its loads' edge passes 250 ps was started after this record.
+
+6. Not Done
 ===========
 
 - The allocator's counts and grants stay 18.7 ps short, and the scan inputs of the registers that the round
-  skews later stay 4.7 ps short. A second round with a hold margin of 25 ps and the slew margin back at 15% (the
-  estimate being the cause that the 30% margin stood in for) was started on the same routed database.
+  skews later stay 4.7 ps short.
 - The final tile's change order was not run on the sixth pass's tile. Its script (``eco/tile_eco.tcl``) now
   times the nets that it repairs on a placement estimate, as the base's round does, and its final stage reads the
   swap stage; neither has been run on the final tile. No tree re-balance toward the final bank's insertion delay
