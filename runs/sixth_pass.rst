@@ -162,4 +162,6 @@ bank pin's net next to the pin when its loads' edge passes 250 ps was started af
   times the nets that it repairs on a placement estimate, as the base's round does, and its final stage reads the
   swap stage; neither has been run on the final tile. No tree re-balance toward the final bank's insertion delay
   was made.
-- Hand-off views of both revisions and release 1.0 are not made.
+- The base's hand-off (``make handoff WITH_FINAL=no``) was written from the build of section 4 and checked:
+  ``HANDOFF PASS`` for every level in both modes, with the tile's slack in the check equal to sign-off's (setup
+  -18.71 ps at SS, hold -4.67 ps at FF). The final revision's hand-off and release 1.0 are not made.
