@@ -109,6 +109,40 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Keeping the routed wires
+# ----------------------------------------------------------------------------
+
+# The detailed router routes every net again (see below), and on the fifth
+# pass's tile that alone cost the change order 12 ps of setup and 13 ps of
+# hold (-32.7 / -4.7 ps before, -44.3 / -17.8 ps after). The final views
+# moved the sixth and seventh passes' routed tiles by less than 0.1 ps. Where
+# the final views leave no hold miss beyond the keep bar and setup within
+# the swap stage's reach, the change order keeps the routed tile as it is,
+# and the swap stage and the final stage take it from there. Slew,
+# capacitance and fanout violations are counted but decide nothing: those of
+# the routed base come from its own round's new routes, which a second round
+# here would draw again.
+set keep_setup_ps -30.0
+set keep_hold_ps  -5.0
+set setup_wns  [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns   [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                      [sta::max_fanout_violation_count]}]
+set keep [expr {$setup_wns >= $keep_setup_ps && $hold_wns >= $keep_hold_ps}]
+puts [format "change order: setup %.1f ps (bar %.1f), hold %.1f ps (bar %.1f), %d electrical violations: %s" \
+  $setup_wns $keep_setup_ps $hold_wns $keep_hold_ps $electrical \
+  [expr {$keep ? "the routed wires are kept" : "repair and route again"}]]
+# The routed database is copied as it was read: the extraction drops the
+# detailed router's patches from the session's wires (a database written
+# after it lost one M2 wire that the GDS then lacked).
+if {$keep && $stop eq "detailed_route"} {
+  file copy -force $build_dir/5_eco_before.spef $build_dir/5_eco.spef
+  file copy -force $::env(ECO_START) $build_dir/5_eco.odb
+  report_stage 5_eco
+  exit
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -125,13 +159,6 @@ proc unchanged {places inst} {
   expr {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getMaster] {*}[$inst getLocation]]}
 }
 
-# Nets that the repair touches are timed on their placement, not on
-# wire-load models, and the others stay extracted.
-estimate_parasitics -placement
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/5_eco_before.spef
-}
-
 remove_fillers
 set before [cell_places]
 set placed {}
@@ -139,6 +166,15 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend placed $inst
   }
+}
+
+# Nets that the repair touches are timed on their placement, not on
+# wire-load models, and the others stay extracted. The estimate follows the
+# fillers' removal, as in the base's round: made before it, the first
+# repair command stopped with EST-0104.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/5_eco_before.spef
 }
 
 # Buffers of the base are kept, so that every cell of the routed tile stays.

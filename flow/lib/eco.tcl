@@ -333,6 +333,100 @@ proc skew_registers {step limit keep} {
   puts "register skew: $moved registers moved later in [dict size $groups] groups, $added delay buffers added"
 }
 
+# A scan input whose register is clocked well after the one before it in
+# the chain (70 ps at FF on the register file's address registers in the
+# sixth pass, behind a balancing buffer of the round) needs hold buffers,
+# whose new routes took up to 20 ps of their repaired hold there. Scan inputs
+# have a whole cycle of setup, so one under the level's scan hold margin,
+# whose hold needs more data delay than the level's bar, gets delay cells in
+# front of it, one a pass: the aim there is higher than the round's hold
+# margin without slowing any functional path.
+proc scan_input_delays {margin skew_bar} {
+  global eco_scan_hold_cell
+  set added 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    # The path's pins run from the endpoint back to the clock port, so the
+    # first register clock pin after the endpoint is the launching one. The
+    # data delay that hold needs is the required time, less the register's
+    # hold time, after the launching clock's earliest arrival. Arrivals are
+    # read once the search is done, since a new query frees its paths.
+    set found {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                        -slack_max $margin] {
+      set endpoint [get_full_name [[$path_end path] pin]]
+      if {![string match */SI $endpoint]} continue
+      foreach pin [lrange [[$path_end path] pins] 1 end] {
+        if {[string match */CLK [get_full_name $pin]]} {
+          lappend found $endpoint [get_full_name $pin] \
+            [expr {([$path_end data_required_time] - [$path_end margin]) * 1e12}]
+          break
+        }
+      }
+    }
+    set pins {}
+    foreach {endpoint launch needed} $found {
+      if {$needed - [get_property [get_pins $launch] arrival_min_rise] >= $skew_bar} {
+        lappend pins [get_pins $endpoint]
+      }
+    }
+    puts [format "scan input delays pass %d: %d scan inputs under %.0f ps that need over %.0f ps of data delay" \
+      $pass [llength $pins] $margin $skew_bar]
+    if {[llength $pins] == 0} break
+    foreach pin $pins {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $eco_scan_hold_cell -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name scanhold_$added -net_name scanhold_net_$added
+      incr added
+    }
+  }
+  puts "scan input delays: $added delay cells"
+}
+
+# A partition's output pin is a weak driver (264 ps into 40 fF at SS), and
+# its broadcast nets were the ones that the round's new routes took over the
+# slew limit: bus_data[695] went from under the repair's aim on its
+# placement estimate to 366 ps routed. A net from a partition output whose
+# pins span more than the level's bar gets a buffer next to the pin ahead of
+# the round's last slew repair, which then sees a cell's output there and
+# sizes and splits the net behind it.
+proc block_pin_buffers {hpwl_bar master_name} {
+  set block  [ord::get_db_block]
+  set added  0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set xs {}
+      set ys {}
+      foreach pin [$net getITerms] {
+        set box [$pin getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+      foreach pin [$net getBTerms] {
+        set box [$pin getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+      set hpwl [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                                          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+      if {$hpwl <= $hpwl_bar} continue
+      set box [$iterm getBBox]
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      insert_buffer -buffer_cell $master_name -net [get_nets -of_objects $pin] \
+        -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+        -buffer_name pinbuf_$added -net_name pinbuf_net_$added
+      incr added
+    }
+  }
+  puts "partition pins: $added nets over $hpwl_bar um buffered at the pin"
+}
+
 set eco_delays 0
 set eco_register_delays 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -373,7 +467,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_design -slew_margin $eco_slew_margin_pct -cap_margin $cap_margin_pct
   repair_timing -hold -hold_margin $eco_hold_margin_ps
   repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
+  if {[info exists eco_block_pin_hpwl_um]} {
+    block_pin_buffers $eco_block_pin_hpwl_um $eco_block_pin_buffer
+  }
   repair_design -slew_margin $eco_slew_margin_pct -cap_margin $cap_margin_pct
+  if {[info exists eco_scan_hold_ps]} {
+    scan_input_delays $eco_scan_hold_ps $eco_scan_skew_ps
+  }
 
   foreach inst $fixed {
     if {[dict exists $before [$inst getName]] &&

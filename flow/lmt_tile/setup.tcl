@@ -98,13 +98,32 @@ set route_repair_tns_pct  -1
 set eco_rounds            1
 # The round's new routes lengthened nets by up to 45% (bus_data[695] from a
 # bank pin, 25 to 36 fF), which took its loads from under the limit to
-# 455.7 ps in the fifth pass, so the round aims 30% below the limit.
-set eco_slew_margin_pct   30
+# 455.7 ps in the fifth pass. A round that aimed 30% below the limit met
+# slew in the sixth pass, but with the hold margin below it left 432
+# allocator endpoints under zero (TNS -26.2 ns) in the seventh; one that
+# aimed 15% below left 25 pins over the limit, on bank-pin broadcasts and a
+# few of its own wires. The round aims 15% below, and every net from a
+# partition output that spans more than 60 um gets a buffer at the pin
+# first (10 pins on three nets stayed over the limit in the seventh pass).
+set eco_slew_margin_pct   15
+set eco_block_pin_hpwl_um 60
+set eco_block_pin_buffer  BUFx4f_ASAP7_75t_L
 # The fourth pass's round left hold at -8.8 ps at FF and setup 31 ps worse
 # after its new routes than on the extraction that it repaired on (-54.8 ps),
-# so its repair aims beyond zero by these margins.
-set eco_hold_margin_ps    15
+# so its repair aims beyond zero by these margins. At a hold margin of 15 ps
+# the swap stage of the sixth pass tried back 302 setup swaps that lost hold
+# (setup -18.7 ps at sign-off); a round at 25 ps left it room, and it tried
+# back 8 (setup +10.6 ps, flow, the sixth pass's second round).
+set eco_hold_margin_ps    25
 set eco_setup_margin_ps   20
+# Scan inputs of registers clocked 70 ps after the register before them in
+# the chain lost about 20 ps of hold from the round's estimate to sign-off in
+# the sixth pass (-4.7 ps at FF). They have a whole cycle of setup, so the
+# round aims 40 ps past zero at scan inputs whose hold needs over 30 ps of
+# data delay, with delay cells in front of them.
+set eco_scan_hold_ps      40
+set eco_scan_skew_ps      30
+set eco_scan_hold_cell    HB4xp67_ASAP7_75t_R
 
 # Routed spine segments came out up to 50 ps apart, so each branch at a port
 # or partition pin is moved to within the tolerance of the mean by delay

@@ -23,7 +23,7 @@ name = "fakeram_256x128"
 [frozen]
 start  = "build/lmt_tile/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
-reason = "no pin changes between the revisions, so ports, pin shapes, pin order and outline stay the base's, and the change order only sizes cells, adds buffers, clones gates and swaps like pins on the base netlist and never edits a clock net, so the logic and the clock tree stay the base's too"
+reason = "no pin changes between the revisions, so ports, pin shapes, pin order and outline stay the base's; the change order keeps the routed tile where the final views leave no miss beyond the swap stage's reach, and otherwise only sizes cells, adds buffers, clones gates and swaps like pins on the base netlist, and the swap stage only changes data cells' threshold-voltage flavour; neither edits a clock net, so the logic and the clock tree stay the base's too"
 
 # ----------------------------------------------------------------------------
 # Final revision targets
