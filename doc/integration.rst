@@ -16,8 +16,8 @@ keeps the outline, the pins and the macro positions of the base.
 
 Neither revision is signed off. The base partitions' views below come from the signed-off bank (run record Second
 Pass) and the signed-off client (run record Third Pass), whose sign-off runs passed again on their current GDS in
-the fifth pass and again in the sixth. The tile's figures come from its sixth pass (run record Sixth Pass),
-which left setup on the allocator and hold on 12 scan inputs open. The final revision is covered in section 9. Every figure names its run, and
+the fifth pass and again in the sixth. The tile's figures come from its seventh pass (run record Seventh Pass),
+which meets setup and hold and leaves 10 slew pins and the port-register skew (0.017 ps over) open. The final revision is covered in section 9. Every figure names its run, and
 figures of the tile that are not final are marked so.
 
 2. Hand-off Views
@@ -88,7 +88,7 @@ Level          Insertion      Run
 ============== ============== ==============================================================
 ``lmt_bank``   250.7 ps       signed-off bank (run record Second Pass)
 ``lmt_client`` 334.9 ps       signed-off client (run record Third Pass)
-``lmt_tile``   674.1 ps       sixth pass, not signed off
+``lmt_tile``   677.3 ps       seventh pass, not signed off
 ============== ============== ==============================================================
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers`` in the SS session. It obstructs every
@@ -291,7 +291,7 @@ layers above    M6 to M9                   the top band's M6 signals and the gri
 =============== ========================== ===================================================
 
 ``make lmt_tile-targets`` checks the routed tile for cells, signal wires and supply shapes in the box, and
-``make targets-fails`` shows it rejecting each. On the routed tile of the sixth pass it found no instance and no
+``make targets-fails`` shows it rejecting each. On the routed tile of the seventh pass it found no instance and no
 net with routed or supply shapes on M1 to M5 in the box. The tile's LEF
 obstructs every layer over the whole outline (section 2.3), so the box does not show in the abstract, and the
 chip's placement of the monitor must take it from this section.
@@ -335,24 +335,24 @@ top of the tile's 3%.
 
 The measured drops and powers of the base revision are given below. All of them count the SRAMs at their typical
 view plus 3 mW each and are estimates. The partitions' figures come from their sign-off runs as repeated in the
-fifth pass, and the sums from ``make targets-ir`` on those runs and the tile's of the sixth pass.
+fifth pass, and the sums from ``make targets-ir`` on those runs and the tile's of the seventh pass.
 
 ================================ ================================== ==========================================
 Figure                           Value                              Run
 ================================ ================================== ==========================================
 bank drop, VDD / VSS             0.31% / 0.22%, against 1.0%        bank sign-off, fifth pass
 client drop, VDD / VSS           0.24% / 0.21%, against 1.0%        client sign-off, fifth pass
-tile drop, VDD / VSS             0.85% / 0.54%, against 2.0%, at    tile sign-off, run record Sixth Pass
+tile drop, VDD / VSS             0.85% / 0.54%, against 2.0%, at    tile sign-off, run record Seventh Pass
                                  the client's west end
 bank and tile, VDD / VSS         1.160% / 0.763%, against 3.0%      IR sum on the runs above
 client and tile, VDD / VSS       1.093% / 0.748%, against 3.0%      IR sum on the runs above
 bank power at TT                 29.13 mW                           bank sign-off, fifth pass
 client power at TT               10.0 mW                            client sign-off, fifth pass
-tile power at TT                 138.2 mW, 126.5 mW of it in the    tile sign-off, run record Sixth Pass
+tile power at TT                 138.4 mW, 126.5 mW of it in the    tile sign-off, run record Seventh Pass
                                  partitions
 ================================ ================================== ==========================================
 
-The tile's figures are not final, because its sixth pass is not signed off. The final revision's are pending
+The tile's figures are not final, because its seventh pass is not signed off. The final revision's are pending
 (section 9).
 
 8. Estimates from the SRAM's Typical View
@@ -394,16 +394,19 @@ Level          Routed database                               Views
                stage with the base's floorplan scripts       sections 2.3 and 2.4
 ``lmt_client`` the base's routed client, copied into the     the base's, unchanged
                tree
-``lmt_tile``   the base's routed tile after a change order   written in the tree as for the bank, with the
-               onto the final partitions' views, then the    final bank's Liberty
-               final stage
+``lmt_tile``   the base's routed tile, kept as it is where   written in the tree as for the bank, with the
+               the final views leave timing within the swap  final bank's Liberty
+               stage's reach (otherwise a change order),
+               then the swap and final stages
 ============== ============================================= ===============================================
 
-The final bank rebuilt from the current patch (run record Fourth Pass, section 4) has an abstract identical byte
-for byte to the base bank's, and its timing views give a mean insertion delay of 278.3 ps at SS against the base
-bank's 250.7 ps. The tile's clock tree was balanced against the base bank's delay, and the change order edits no
-clock net. Its report gives each partition's clock pin arrival plus its stated delay against the mean arrival at
-the top's registers, where the difference shows.
+The final bank (run record Final Partitions) has an abstract identical byte for byte to the base bank's, and its
+timing views give a mean insertion delay of 276.7 ps at SS against the base bank's 250.7 ps. The tile's clock tree
+was balanced against the base bank's delay, and neither the change order nor the swap stage edits a clock net.
+The change order's log gives each partition's clock pin arrival plus its stated delay against the mean arrival at
+the top's registers: on the seventh pass's tile, +25.6 to +67.6 ps for the final banks and +11.7 ps for the client.
+The final views moved the tile's own slack by less than 0.1 ps (setup +10.0 ps, hold +2.0 ps on both), so the
+change order kept the routed tile.
 
 9.2 Hand-off
 ------------
@@ -422,18 +425,22 @@ alone.
 9.3 Status
 ----------
 
-No hand-off of the final revision has been written, and no final level is signed off. The figures that runs have
-produced are given below. The timing figures rest on the SRAM's typical view and are estimates.
+The final bank and the final client give ``SIGNOFF PASS`` and are recorded in ``runs/signoff.csv``. The final
+tile is not signed off; its open items are the base tile's (section 1) and the frozen check's refusal to run on a
+kept tile. The figures are given below. The timing
+figures rest on the SRAM's typical view and are estimates.
 
 ======================================== ================================ ========================================
 Figure                                   Value                            Run
 ======================================== ================================ ========================================
-final bank utilization, routed           55.6%, at least 54%              final bank, current patch, target check
-final bank setup and hold                -13.0 ps at SS, +5.8 ps          same database, sign-off timing only
-counted lookups per cycle                6.05, at least 5.0               final bench on the RTL
-final tile change order                  -61.7 ps setup, -1.1 ps hold,    stopped after global route, on the
-                                         global-route estimates           third pass's tile
+final bank setup and hold                +16.3 ps at SS, +8.6 ps at FF    final bank sign-off, SIGNOFF PASS
+final bank utilization, routed           55.7%, at least 54%              final tree, target check
+final client setup and hold              +19.3 ps at SS, +6.1 ps at FF    final client sign-off, SIGNOFF PASS
+counted lookups per cycle                5.99, at least 5.0               final bank sign-off bench
+final tile setup and hold                +10.0 ps at SS, +2.0 ps at FF    final tile sign-off, seventh pass
+final tile open checks                   8 slew pins (354.1 ps), port-    final tile sign-off, seventh pass
+                                         register skew 50.017 ps, frozen
+                                         check refused (tool item)
+hand-off of both revisions               HANDOFF PASS, every level and    ``make handoff``, seventh pass
+                                         mode
 ======================================== ================================ ========================================
-
-The final tile's routed database, views, GDS and sign-off run, the whole sign-off runs of the final bank and
-client, the final levels' IR drops and powers, and their IR sum are pending.

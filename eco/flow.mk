@@ -116,6 +116,36 @@ define frozen_case
 	echo "$(1): rejected as expected: `grep -m1 '^FROZEN FAIL' $(FINAL_CHECKS)/$(1).log`"
 endef
 
+# Where the change order kept the routed tile, the final tile's database is
+# the base's, and signoff's frozen check refuses to run on it ("frozen.start
+# is the final layout itself"). This check stands in: after a kept change
+# order, the final tile's database must equal the base's routed tile byte for
+# byte, which keeps everything that the final tile's [frozen] table names.
+# After a repaired change order the databases differ and signoff judges them.
+# FINAL_TILE_SAME_START names the base database, for the failing case.
+FINAL_TILE_SAME_START ?= $(FINAL_TILE_START)
+.PHONY: final-tile-same final-tile-same-fails
+final-tile-same:
+	@log=$(FINAL_TILE)/5_eco.log; \
+	if ! grep -q "^change order: .*: the routed wires are kept$$" $$log; then \
+	  if grep -q "^change order: .*: repair and route again$$" $$log; then \
+	    echo "final-tile-same: the change order repaired the tile, so signoff's frozen check judges it"; exit 0; fi; \
+	  echo "FINAL TILE SAME FAIL: $$log has no line of the change order's decision"; exit 1; fi; \
+	if cmp -s $(FINAL_TILE)/final.odb $(FINAL_TILE_SAME_START); then \
+	  echo "FINAL TILE SAME PASS: $(FINAL_TILE)/final.odb equals $(FINAL_TILE_SAME_START) byte for byte"; \
+	else \
+	  echo "FINAL TILE SAME FAIL: the change order kept the routed tile, but $(FINAL_TILE)/final.odb differs from $(FINAL_TILE_SAME_START)"; exit 1; fi
+
+# The check must refuse a final tile compared with another database.
+final-tile-same-fails:
+	@$(MAKE) --no-print-directory final-tile-same FINAL_TILE_SAME_START=build/lmt_client/final.odb \
+	  > $(FINAL_CHECKS)/final_tile_same_other.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then echo "final_tile_same_other: the check passed another database"; exit 1; fi; \
+	if ! grep -q "^FINAL TILE SAME FAIL: the change order kept" $(FINAL_CHECKS)/final_tile_same_other.log; then \
+	  echo "final_tile_same_other: the check failed without the fault"; exit 1; fi; \
+	echo "final_tile_same_other: rejected as expected"
+
 # Each case spoils the final bank's database in the session, and the check
 # must fail on exactly that fault.
 final-frozen-fails:
@@ -141,7 +171,7 @@ final-signoff: final-views
 
 # The project's own scripts on the final files: flat timing, scan shift, the
 # layout targets (the bank's utilization bar of the final netlist), the
-# frozen floorplan and the IR sum.
+# frozen floorplan, the kept final tile (final-tile-same) and the IR sum.
 final-scripts:
 	@status=0; \
 	$(MAKE) --no-print-directory flat-sta FLAT_INPUTS=$(FINAL_BUILD) FLAT_OUT=build/final/flat_sta || status=1; \
@@ -149,6 +179,7 @@ final-scripts:
 	  SCAN_BANK=$(FINAL_BUILD)/lmt_bank/final.v SCAN_CLIENT=$(FINAL_BUILD)/lmt_client/final.v || status=1; \
 	$(final_make) -k REVISION=final $(addsuffix -targets,$(LEVELS)) || status=1; \
 	$(MAKE) --no-print-directory final-frozen || status=1; \
+	$(MAKE) --no-print-directory final-tile-same || status=1; \
 	$(MAKE) --no-print-directory final-targets-ir || status=1; \
 	exit $$status
 

@@ -93,6 +93,12 @@ tile     change ord  cfbed72      -103.1   -1,145    -4.7     0          0     4
 tile     swap        cfbed72      -18.7    -131      -4.9     0          0     4,410      sixth_pass
 tile     sign-off    cfbed72      -18.7    -130      -4.7     0          0     4,410      sixth_pass
 bank     sign-off    fa4e7f1      +16.3    0         +8.6     0          0     4,722      sixth_pass
+tile     change ord  738c3d1 ~    -108.5   -26,214   +3.0     0          0     4,540      seventh_pass
+tile     change ord  738c3d1      -64.0    -676      +2.0     0          0     4,574      seventh_pass
+tile     swap        738c3d1      +10.0    0         +1.3     0          0     4,574      seventh_pass
+tile     sign-off    738c3d1      +10.0    0         +2.0     0          0     4,574      seventh_pass
+tile fin change ord  738c3d1      +10.0    0         +2.0     0          0     4,574      seventh_pass
+tile fin sign-off    738c3d1      +10.0    0         +2.0     0          0     4,574      seventh_pass
 ======== =========== ============ ======== ========= ======== ========== ===== ========== =====================
 
 The bank row of 126b03c is the placement that ``make ci`` ran on a clean clone of that commit, whose bank RTL,
@@ -113,6 +119,12 @@ row of bb35fae is its build on the 11.61 um strip, the second on 12.69 um.
 
 ``cfbed72 ~`` is the swap stage of that commit on the fifth pass's change-order database, whose round is that of
 0444a2a. The bank row of fa4e7f1 is the final bank's sign-off on that commit's final bench.
+
+The rows of 738c3d1 are the seventh pass (``runs/seventh_pass.rst``), each from the sixth pass's routed tile.
+``738c3d1 ~`` is its round A, with the slew margin of 30% instead of 15% and no partition-pin buffers; its swap
+stage was stopped, and it has no sign-off row. The other tile rows are its round B, which is that commit's flow.
+The ``tile fin`` rows are the final tile on it: the change order kept the routed tile, and its sign-off failed
+only through the tile's own open items and the frozen check's refusal of a start equal to the final layout.
 
 The commit named is the one whose RTL, constraints and flow the run used. The placement runs of d4ac161 ran on the
 flow scripts of that commit before a renamed variable and reworded comments, which change no command.
