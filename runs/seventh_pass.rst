@@ -141,7 +141,12 @@ noted: 8 (``lmt_combine_buffer.sv:128``, ``&valid`` stuck at 0 in ``drain_full``
 ``result_rmw``).
 
 ``make handoff`` wrote and checked both revisions from these builds: ``HANDOFF PASS`` for every level and mode
-of the base and of the final revision.
+of the base and of the final revision (12 checks). The final revision's own scripts (``make final-scripts``) gave:
+scan shift simulation pass (538 s), layout targets pass for the three levels, frozen floorplan pass for the three
+levels, ``make final-tile-same`` pass, IR sums of 1.141% / 0.836% (final bank) and 1.093% / 0.746% (client)
+against 3%, and flat timing setup -19.6 ps at SS on 157 endpoints (TNS -1,281 ps), the ten reported of them from
+``scan_en`` into the scan enables of ``u_client``'s port-7 skid registers, with hold met at every corner (+32.4,
++16.2 and +2.0 ps) and TT, FF and shift passing.
 
 6. Not Done
 ===========
