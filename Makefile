@@ -208,6 +208,10 @@ build/lmt_tile/fix.inputs: build/lmt_tile/5_swap.odb build/lmt_tile/5_eco.spef $
     flow/lmt_tile/setup.tcl flow/lmt_tile/fix.tcl constraints/lmt_tile.func.sdc $(ROUTED_VIEWS) FORCE
 	$(hash_inputs)
 
+# The eco stage writes the round's extraction beside its database.
+build/lmt_tile/5_eco.spef: build/lmt_tile/5_eco.odb
+	@test -s $@ || { echo "$@ was not written by the eco stage"; exit 1; }
+
 build/lmt_tile/5_fix.odb: build/lmt_tile/fix.inputs
 	LEVEL=lmt_tile $(OPENROAD) -log build/lmt_tile/5_fix_edit.log flow/lib/fix.tcl
 	rm -f build/lmt_tile/5_fix.blocks
