@@ -136,6 +136,11 @@ build/$(1)/views/$(1).lef: build/$(1)/final.odb flow/lib/views.tcl
 build/$(1)/views/$(1).latency build/$(1)/views/$(1)_SS.lib build/$(1)/views/$(1)_TT.lib \
     build/$(1)/views/$(1)_FF.lib: build/$(1)/views/$(1).lef
 
+# What the timing view leaves out of the derates, port by port
+# (flow/lib/derate.tcl), for the fix stage of the level above.
+build/$(1)/views/$(1)_SS.derate: build/$(1)/final.odb flow/lib/derate.tcl
+	LEVEL=$(1) $(OPENROAD) -log build/$(1)/derate.log flow/lib/derate.tcl
+
 build/$(1)/views/$(1).gds: build/$(1)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -205,7 +210,8 @@ $(eval $(call level_rules,lmt_tile,$(ROUTED_VIEWS),$(ROUTED_VIEWS),5_fix))
 # passes on unchanged (fix.tcl copies it).
 build/lmt_tile/fix.inputs: build/lmt_tile/5_swap.odb build/lmt_tile/5_eco.spef $(FLOW_LIB) \
     flow/lib/fix.tcl flow/lib/fix_route.py flow/lib/fix_check.tcl flow/lib/report.tcl \
-    flow/lmt_tile/setup.tcl flow/lmt_tile/fix.tcl constraints/lmt_tile.func.sdc $(ROUTED_VIEWS) FORCE
+    flow/lmt_tile/setup.tcl flow/lmt_tile/fix.tcl constraints/lmt_tile.func.sdc $(ROUTED_VIEWS) \
+    $(ROUTED_VIEWS:.lef=_SS.derate) FORCE
 	$(hash_inputs)
 
 # The eco stage writes the round's extraction beside its database.

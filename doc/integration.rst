@@ -81,6 +81,23 @@ port is ideal in these sessions and has no driving cell, because the model would
 every arc. Every other input is driven by a BUFx2_ASAP7_75t_R, and every output drives 5 fF. The arcs therefore
 contain the level's own clock insertion delay. There is no view of the ``shift`` mode.
 
+What the views leave out. ``write_timing_model`` in this release writes every setup and hold arc of an input as
+one number, with no axis for the input's slew, taken with the input driven by the BUFx2 above: a level that
+drives a partition input with a slow edge reads the arc as if the edge were sharp (the eighth pass's INVx1 drove
+the bank's ``pop_client[4]`` at 211 ps, and flat timing read that path 60 ps worse than the views). It also
+leaves the constraints' timing derates (0.95 early, 1.05 late) out of every arc: the client's ``scan_en`` setup
+arc reads 140.7 ps at SS with and without them, while the worst path behind it, timed with the client's own
+constraints, loses 52.8 ps of slack to them (26.7 ps of it inside the client by the table below, the rest on the
+clock latency that the client's input delays are referenced to). The part of each arc that the derates would add is measured port by port by
+``flow/lib/derate.tcl`` on the routed block (``build/LEVEL/views/LEVEL_SS.derate``): with the clock port ideal
+and every other port constrained at zero, each port's slack with and without the derates. On the eighth pass's
+builds the bank's setup figures average 18.7 ps over 655 ports (at most 40.2 ps, at ``pop_valid[0]``) and the
+client's 21.9 ps over 3,051 ports (at most 28.8 ps); the hold figures reach 23.0 ps (bank) and 25.1 ps
+(client). A level that times a partition by its views therefore reads paths across the partition's pins with
+that much more slack than the layout has, on both setup and hold. The tile's fix stage takes each partition
+input's setup figure off the views' slack (``flow/lib/fix.tcl``), and flat timing of the three levels together
+(``make flat-sta``) is the check of the crossing paths. The tables are not part of the hand-off files.
+
 The mean insertion delay at SS of each level's views is given below.
 
 ============== ============== ==============================================================

@@ -171,15 +171,47 @@ note "fix: [dict size $chains] port registers more than $fix_port_skew_ps ps aft
 # Paths into partition inputs
 # ----------------------------------------------------------------------------
 
-# The partitions' timing views read a path into a partition input with
-# more slack than flat timing of the same layout: 10.9 ps at u_bank0's
-# pop_client[0] against -32.2 ps flat at the register behind it (seventh
-# pass, flat timing of the three levels' netlists and SPEF), where the
-# bank's gated response clock reaches its registers 111 ps before the top's
-# leaf clocks the launching register. Paths into a partition input with
-# less than the level's margin on the views get their top cells one
-# flavour faster, worst path first, as long as hold through each cell keeps
-# the swap stage's floor. A flavour keeps outline, pins and wires.
+# The partitions' timing views leave the derates of their own part of a path
+# out (flow/lib/derate.tcl): a path into a partition input reads more slack
+# on the views than in flat timing of the same layout (eighth pass: 49.5 ps
+# against -10.6 ps at u_bank0's pop_client[4], 45.8 against -4.0 ps at
+# u_client's scan_en). Each partition input's view slack is taken less the
+# partition's figure for that port, and a pin under the level's margin so
+# corrected gets, in this order, until it is over the margin:
+#   - its path's top cells one flavour faster, worst path first, as long as
+#     hold through each cell keeps the swap stage's floor; a pin whose slew
+#     is over the level's bar for partition inputs must reach the level's
+#     allowance more, since the view reads the pin as if driven sharply
+#     (pop_client[4]: an INVx1 drives it at 211 ps over a long wire);
+#   - a slew buffer, where the pin's slew is over that bar;
+#   - a tap further up its buffer tree, where the pin hangs at the end of a
+#     chain of buffers: a new buffer drives it from the highest net of the
+#     chain whose driver is within the level's reach (u_client's scan_en
+#     sits eleven buffers from its port, all of them SLVT).
+# A flavour keeps outline, pins and wires; a buffer is routed like the slew
+# buffers. The flavours come first because every changed net is routed
+# again beside held wires: with a slew buffer on pop_client[4] placed at
+# the keep-out's edge under u_bank1, the route left three markers there
+# pass after pass (ninth pass).
+
+# The derate figures of each partition's ports, in ps.
+set derate_lost {}
+foreach partition $hardened_blocks {
+  set table [file rootname [block_view $partition lef]]_SS.derate
+  if {![file exists $table]} {
+    error "fix: no derate table $table"
+  }
+  set handle [open $table]
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    if {![regexp {^(\S+) (\S+) (\S+)$} $line -> port setup hold]} {
+      error "fix: unparsed line in $table: $line"
+    }
+    dict set derate_lost $partition $port [expr {$setup eq "-" ? 0.0 : $setup}]
+  }
+  close $handle
+}
+
 proc flavour_of {master} {
   if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
     return $flavour
@@ -228,18 +260,71 @@ proc top_cells {path_end} {
   return $cells
 }
 
+# The nets from a pin up its chain of single-input buffers, nearest first,
+# each as {net driver}, ending at the net of the first driver that is no
+# buffer (a port, a register or a gate). The driver is "" for a port.
+proc buffer_chain {pin} {
+  set chain {}
+  set net [get_nets -of_objects $pin]
+  while {[llength $chain] < 32} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] > 1} {
+      error "fix: net [get_full_name $net] has [llength $driver] drivers"
+    }
+    lappend chain [list $net $driver]
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} break
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+  }
+  return $chain
+}
+
+proc driver_center {net driver} {
+  if {$driver ne ""} {
+    return [pin_center $driver]
+  }
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $net]]
+  if {$bterm eq "NULL"} {
+    error "fix: no driver found for net [get_full_name $net]"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set swapped 0
+set retaps {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  set partition [[$inst getMaster] getName]
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
-    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    set port [[$iterm getMTerm] getName]
+    set pin [get_pins -quiet "[$inst getName]/$port"]
     if {$pin eq ""} continue
     set before [get_property $pin slack_max]
-    if {$before eq "INF" || $before >= $fix_partition_input_ps} continue
+    if {$before eq "INF"} continue
+    if {![dict exists $derate_lost $partition $port]} {
+      error "fix: the derate table of $partition has no port $port"
+    }
+    set lost [dict get $derate_lost $partition $port]
+    if {$before - $lost >= $fix_partition_input_ps} continue
+    set name [get_full_name $pin]
+    set slew [get_property $pin slew_max]
+    note [format "fix: %s setup slack %.1f ps on the views, %.1f ps less its derate figure %.1f ps, slew %.1f ps" \
+      $name $before [expr {$before - $lost}] $lost $slew]
+
+    # Faster flavours first, since they change no wire. A pin over the slew
+    # bar must keep the level's allowance more, for the edge that its view
+    # does not read.
+    set target $fix_partition_input_ps
+    if {$slew > $fix_partition_input_slew_ps} {
+      set target [expr {$target + $fix_partition_input_slew_allowance_ps}]
+    }
     for {set pass 0} {$pass < 4} {incr pass} {
       set path_end [lindex [find_timing_paths -to $pin -path_delay max] 0]
-      if {$path_end eq "" || [$path_end slack] * 1e12 >= $fix_partition_input_ps} break
+      if {$path_end eq "" || [$path_end slack] * 1e12 - $lost >= $target} break
       set changed 0
       foreach cell [top_cells $path_end] {
         set master [get_property $cell ref_name]
@@ -256,13 +341,46 @@ foreach inst [$block getInsts] {
       }
       if {$changed == 0} break
     }
-    note [format "fix: %s setup slack %.1f ps -> %.1f ps on the views" [get_full_name $pin] $before \
-      [get_property $pin slack_max]]
+    set after [get_property $pin slack_max]
+    note [format "fix:   faster flavours: setup slack %.1f ps -> %.1f ps on the views, %.1f ps corrected against %.1f ps" \
+      $before $after [expr {$after - $lost}] $target]
+    if {$after - $lost >= $target} continue
+
+    # slew buffer
+    if {$slew > $fix_partition_input_slew_ps} {
+      set net [get_full_name [get_nets -of_objects $pin]]
+      dict lappend over $net [list $name $slew]
+      note [format "fix:   slew over the partition input bar %.0f ps: a buffer on %s" $fix_partition_input_slew_ps $net]
+      continue
+    }
+
+    # tap further up a buffer tree
+    set chain [buffer_chain $pin]
+    if {[llength $chain] > $fix_retap_depth} {
+      lassign [pin_center $pin] px py
+      set tap ""
+      foreach link [lrange $chain 2 end] {
+        lassign $link net driver
+        lassign [driver_center $net $driver] dx dy
+        set reach [ord::dbu_to_microns [expr {abs($dx - $px) + abs($dy - $py)}]]
+        if {$reach <= $fix_retap_reach_um} {
+          set tap [list [get_full_name $net] $reach]
+        }
+      }
+      if {$tap ne ""} {
+        lassign $tap net reach
+        dict set retaps $name $net
+        note [format "fix:   %d nets of buffers up to its tree's root: a buffer from %s, whose driver is %.1f um away" \
+          [expr {[llength $chain] - 1}] $net $reach]
+        continue
+      }
+    }
+    note "fix:   left under the margin: no flavour, slew buffer or tap left"
   }
 }
-note "fix: $swapped cells one flavour faster on paths into partition inputs under $fix_partition_input_ps ps"
+note "fix: $swapped cells one flavour faster on paths into partition inputs, [dict size $retaps] taps moved up a buffer tree"
 
-if {[dict size $over] == 0 && [dict size $chains] == 0 && $swapped == 0} {
+if {[dict size $over] == 0 && [dict size $chains] == 0 && $swapped == 0 && [dict size $retaps] == 0} {
   close $report
   pass_on "nothing over the bars"
 }
@@ -286,7 +404,7 @@ proc swap_chains {} {
 
 # A flavour swap keeps footprint and wires: with no slew fix, the database is
 # written here and nothing is routed.
-if {[dict size $over] == 0} {
+if {[dict size $over] == 0 && [dict size $retaps] == 0} {
   swap_chains
   close $report
   foreach name [list $nets_file $build_dir/5_fix.cells] {
@@ -403,6 +521,59 @@ dict for {net pins} $over {
   incr added
 }
 
+# Taps moved up a buffer tree: the pin leaves its net for the chosen higher
+# one, and a new buffer on that net drives it alone. Its place, between the
+# tap's driver and the pin and clear of the partitions, is the one of the
+# level's shares that gives the pin the most setup slack on the placement
+# estimate.
+set tapped 0
+dict for {name net} $retaps {
+  set pin [get_pins $name]
+  set old_net [get_nets -of_objects $pin]
+  set up_net [get_nets $net]
+  lassign [pin_center $pin] px py
+  lassign [driver_center $up_net [get_pins -quiet -of_objects $up_net -filter "direction==output"]] dx dy
+  # The buffer goes in on the pin's own net and its input then moves to the
+  # higher net, in the database: insert_buffer stops on a net whose pins
+  # were changed by connect_pin (EST-0104).
+  insert_buffer -buffer_cell $fix_slew_buffer -load_pins [list $pin] \
+    -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]] \
+    -buffer_name fixtap_$tapped -net_name fixtapnet_$tapped
+  set new_net [get_nets -of_objects $pin]
+  set new_driver [get_pins -of_objects $new_net -filter "direction==output"]
+  set buffer [[sta::sta_to_db_pin $new_driver] getInst]
+  set input [$buffer findITerm A]
+  if {$input eq "NULL" || [$input getNet] ne [sta::sta_to_db_net $old_net]} {
+    error "fix: the tap buffer [$buffer getName] has no input A on [get_full_name $old_net]"
+  }
+  $input disconnect
+  $input connect [sta::sta_to_db_net $up_net]
+  lappend buffers $buffer
+  set best {}
+  foreach share $fix_retap_shares {
+    lassign [clear_of_blocks [expr {round($dx + $share * ($px - $dx))}] \
+                             [expr {round($dy + $share * ($py - $dy))}]] bx by
+    $buffer setLocation $bx $by
+    estimate_parasitics -placement
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    note [format "fix:   %s at %.0f%% of the way from %s to %s: setup slack %.1f ps, hold slack %.1f ps at the pin on the placement estimate" \
+      [$buffer getName] [expr {100 * $share}] $net $name $setup $hold]
+    if {$best eq "" || $setup > [lindex $best 0]} {
+      set best [list $setup $hold $bx $by]
+    }
+  }
+  lassign $best setup hold bx by
+  if {$hold < $swap_hold_margin_ps} {
+    error "fix: the tap for $name leaves it $hold ps of hold, under the floor of $swap_hold_margin_ps ps"
+  }
+  $buffer setLocation $bx $by
+  note [format "fix: %s moved from %s to %s through %s %s at (%.2f, %.2f), net %s" $name [get_full_name $old_net] \
+    $net $fix_slew_buffer [$buffer getName] [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by] [get_full_name $new_net]]
+  lappend touched $old_net $up_net $new_net
+  incr tapped
+}
+
 swap_chains
 
 # Only the new cells move; the rest are locked through the legalization.
@@ -464,7 +635,7 @@ dict for {register entry} $chains {
 close $report
 
 set handle [open $nets_file w]
-puts $handle [join [lmap net $touched {[sta::sta_to_db_net $net] getName}] \n]
+puts $handle [join [lsort -unique [lmap net $touched {[sta::sta_to_db_net $net] getName}]] \n]
 close $handle
 set handle [open $build_dir/5_fix.cells w]
 puts $handle [join [lmap buffer $buffers {$buffer getName}] \n]

@@ -25,10 +25,38 @@ set fix_slew_buffer_shares {0.5 0.1}
 # could not reach among the partition pins' escape wires.
 set fix_block_keepout_um 8
 
-# Setup slack that a path into a partition input must keep on the views,
-# for the gap to flat timing (43 ps at u_bank0's pop_client[0] on the
-# seventh pass).
-set fix_partition_input_ps 45
+# Setup slack that a path into a partition input must keep on the views
+# once the partition's derate figure for the port is taken off
+# (flow/lib/derate.tcl: 38.9 ps at the bank's pop_client[4], 26.7 ps at the
+# client's scan_en), for what the figure leaves out: the pin's slew, which
+# the view does not read, and any other difference between the views and
+# flat timing of the same wires.
+set fix_partition_input_ps 20
+
+# Slew at a partition input under that margin above which the pin gets a
+# slew buffer: the views are written with the bank's and client's inputs
+# driven by a BUFx2 and have no slew axis, and an INVx1 drove u_bank0's
+# pop_client[4] at 211 ps in flat timing (eighth pass).
+set fix_partition_input_slew_ps 100
+
+# Setup slack that such a pin must keep beyond the margin once its path's
+# flavours are faster, before it gets the slew buffer: flat timing read
+# 21 ps more on pop_client[4] (eighth pass, slew 224 ps at the pin) than the
+# view's slack less the bank's derate figure.
+set fix_partition_input_slew_allowance_ps 20
+
+# A partition input under the margin at the end of more than this many nets
+# of buffers is tapped from a higher net of its tree by a new buffer: from
+# the highest whose driver lies within the reach of the pin (Manhattan
+# distance), with the buffer at the share of the way from that driver to
+# the pin that gives the pin the most slack on the placement estimate. A
+# reach of 120 um took u_client's scan_en from a tree net 109 um away, and
+# routing the long tree nets again beside held wires did not converge (52,
+# 30 and 15 markers in three passes, the router leaving 25 violations of
+# its own in the third); 50 um keeps the changed nets short.
+set fix_retap_depth    3
+set fix_retap_reach_um 50
+set fix_retap_shares   {0.5 0.75}
 
 # Routing blockage round a design-rule marker on a routed net, for the
 # route's next pass.
