@@ -17,7 +17,7 @@ keeps the outline, the pins and the macro positions of the base.
 Every level of both revisions has passed sign-off on its current files. The base partitions' views below come
 from the signed-off bank (run record Second Pass) and the signed-off client (run record Third Pass), whose
 sign-off runs passed again on their current GDS in the fifth pass and again in the sixth. The tile's figures come
-from its signed-off eighth pass (run record Eighth Pass). No release has been made, since that needs one ``make
+from its signed-off ninth pass (run record Ninth Pass). No release has been made, since that needs one ``make
 signoff`` from a clean checkout. The final revision is covered in section 9. Every figure names its run.
 
 2. Hand-off Views
@@ -105,7 +105,7 @@ Level          Insertion      Run
 ============== ============== ==============================================================
 ``lmt_bank``   250.7 ps       signed-off bank (run record Second Pass)
 ``lmt_client`` 334.9 ps       signed-off client (run record Third Pass)
-``lmt_tile``   677.3 ps       signed-off tile (run record Eighth Pass)
+``lmt_tile``   677.4 ps       signed-off tile (run record Ninth Pass)
 ============== ============== ==============================================================
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers`` in the SS session. It obstructs every
@@ -352,20 +352,20 @@ top of the tile's 3%.
 
 The measured drops and powers of the base revision are given below. All of them count the SRAMs at their typical
 view plus 3 mW each and are estimates. The partitions' figures come from their sign-off runs as repeated in the
-fifth pass, and the sums from ``make targets-ir`` on those runs and the tile's of the eighth pass.
+fifth pass, and the sums from ``make targets-ir`` on those runs and the tile's of the ninth pass.
 
 ================================ ================================== ==========================================
 Figure                           Value                              Run
 ================================ ================================== ==========================================
 bank drop, VDD / VSS             0.31% / 0.22%, against 1.0%        bank sign-off, fifth pass
 client drop, VDD / VSS           0.24% / 0.21%, against 1.0%        client sign-off, fifth pass
-tile drop, VDD / VSS             0.85% / 0.54%, against 2.0%, at    tile sign-off, run record Eighth Pass
+tile drop, VDD / VSS             0.85% / 0.54%, against 2.0%, at    tile sign-off, run record Ninth Pass
                                  the client's west end
 bank and tile, VDD / VSS         1.160% / 0.763%, against 3.0%      IR sum on the runs above
 client and tile, VDD / VSS       1.093% / 0.748%, against 3.0%      IR sum on the runs above
 bank power at TT                 29.13 mW                           bank sign-off, fifth pass
 client power at TT               10.0 mW                            client sign-off, fifth pass
-tile power at TT                 138.4 mW, 126.5 mW of it in the    tile sign-off, run record Eighth Pass
+tile power at TT                 138.4 mW, 126.5 mW of it in the    tile sign-off, run record Ninth Pass
                                  partitions
 ================================ ================================== ==========================================
 
@@ -452,9 +452,9 @@ final bank setup and hold                +16.3 ps at SS, +8.6 ps at FF    final 
 final bank utilization, routed           55.7%, at least 54%              final tree, target check
 final client setup and hold              +19.3 ps at SS, +6.1 ps at FF    final client sign-off, SIGNOFF PASS
 counted lookups per cycle                5.99, at least 5.0               final bank sign-off bench
-final tile setup and hold                +10.1 ps at SS, +2.0 ps at FF    final tile sign-off, SIGNOFF PASS,
-                                                                          eighth pass
-final tile power at TT                   140.9 mW                         final tile sign-off, eighth pass
+final tile setup and hold                +10.1 ps at SS, +2.1 ps at FF    final tile sign-off, SIGNOFF PASS,
+                                                                          ninth pass
+final tile power at TT                   140.9 mW                         final tile sign-off, ninth pass
 hand-off of both revisions               HANDOFF PASS, every level and    ``make handoff``, eighth pass
                                          mode
 ======================================== ================================ ========================================

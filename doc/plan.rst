@@ -1268,8 +1268,13 @@ simulation through every chain, a four-state simulation in which no control outp
 timing across the hierarchy, and the floorplan and scan targets. CI runs the lock, design and bench checks and the
 flow through global placement on every change. The bank and client partitions are run whole before the top.
 Every miss stands in ``signoff/pending`` with its figure until a full run passes at every level. Every level of
-both revisions has passed in runs of its own on one build (run record Eighth Pass); a release needs one full
-``make signoff`` from a clean checkout.
+both revisions has passed in runs of its own on one build (run records Eighth Pass and Ninth Pass); a release
+needs one full ``make signoff`` from a clean checkout.
+
+The tile is timed at sign-off on its partitions' timing views, which carry no axis for an input's slew and leave
+the partitions' own derates out of every arc (Integration, section 2.3). Flat timing is therefore the
+check of every path across a partition pin, and the tile's fix stage takes each partition input's derate share,
+measured on the routed partition by ``flow/lib/derate.tcl``, off the views' slack before it judges the pin.
 
 13. Final Revision Flow
 =======================

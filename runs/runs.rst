@@ -104,6 +104,12 @@ tile     fix         eedcba9      +6.0     0         +2.0     0          0     4
 tile     sign-off    eedcba9      +6.0     0         +2.0     0          0     4,576      eighth_pass
 tile fin swap        eedcba9      +10.1    0         +1.2     0          0     4,576      eighth_pass
 tile fin sign-off    eedcba9      +10.1    0         +2.0     0          0     4,576      eighth_pass
+tile     fix         6bdeb33      +6.0     0         +2.1     0          0     4,576      ninth_pass
+tile     sign-off    6bdeb33      +6.0     0         +2.1     0          0     4,576      ninth_pass
+tile     flat        6bdeb33      +1.3     0         +2.1                                 ninth_pass
+tile fin swap        6bdeb33      +10.1    0         +1.4     0          0     4,576      ninth_pass
+tile fin sign-off    6bdeb33      +10.1    0         +2.1     0          0     4,576      ninth_pass
+tile fin flat        6bdeb33      -7.5     -7.5      +2.1                                 ninth_pass
 ======== =========== ============ ======== ========= ======== ========== ===== ========== =====================
 
 The bank row of 126b03c is the placement that ``make ci`` ran on a clean clone of that commit, whose bank RTL,
@@ -136,6 +142,11 @@ database. ``eedcba9 ~`` is its first run, with neither the partition-input margi
 sign-off met slack, slew and clocks and failed routing on 26 corner-spacing markers (the DRC column). The
 last fix passes ran on the scripts of that commit before a reworded message and the release settings moved into
 ``flow/lmt_tile/fix.tcl``, which change no command. The ``tile fin`` rows are the final tile on it.
+
+The rows of 6bdeb33 are the ninth pass (``runs/ninth_pass.rst``): the fix stage's third run on the eighth pass's
+swap database, its sign-off, and flat timing of the three levels (``flat``, worst of every mode and corner); its
+first two runs were stopped in their route passes and have no row. The ``tile fin`` rows are the final tile on
+it.
 
 The commit named is the one whose RTL, constraints and flow the run used. The placement runs of d4ac161 ran on the
 flow scripts of that commit before a renamed variable and reworded comments, which change no command.
