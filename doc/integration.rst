@@ -171,11 +171,11 @@ Level          Mode   Setup SS       Setup FF      Hold SS       Hold FF       C
 ``lmt_client`` shift  +1,725.81 ps   +1,814.93 ps  +8.44 ps      +11.07 ps     pass
 ============== ====== ============== ============= ============= ============= =========
 
-The tile's hand-off has not been written yet, nor has that of the final revision (section 9). The tile's rule and
-check are the same.
-The check's path for a level with hardened blocks, which reads the partitions' Liberty from the hand-off folder,
-was run once on the second pass's tile netlist and SPEF, with constraints written by an OpenSTA session in place
-of ``flow/handoff.tcl``, and passed. ``flow/handoff.tcl`` itself has not run on a tile database.
+The tile's hand-off is written and checked by the same rule, reading the partitions' Liberty from the hand-off
+folder. On the ninth pass's files (``make handoff WITH_FINAL=no``, then ``make final-handoff``) every level of
+both revisions gave ``HANDOFF PASS`` in both modes; the tile's ``func`` slack equals the writing session's, setup
++5.95 ps at SS and hold +2.11 ps at FF (final tile: +10.07 ps and +2.11 ps), and the same figures as its
+sign-off.
 
 3. Outline and Pins
 ===================
@@ -455,6 +455,6 @@ counted lookups per cycle                5.99, at least 5.0               final 
 final tile setup and hold                +10.1 ps at SS, +2.1 ps at FF    final tile sign-off, SIGNOFF PASS,
                                                                           ninth pass
 final tile power at TT                   140.9 mW                         final tile sign-off, ninth pass
-hand-off of both revisions               HANDOFF PASS, every level and    ``make handoff``, eighth pass
+hand-off of both revisions               HANDOFF PASS, every level and    ``make handoff``, ninth pass
                                          mode
 ======================================== ================================ ========================================

@@ -160,7 +160,9 @@ tile differ, which signoff's frozen check judges), and the IR sums of 1.141% / 0
 
 ``make handoff WITH_FINAL=no`` wrote and checked the base revision again from this pass's files: ``HANDOFF
 PASS`` for the three levels in both modes (the tile's ``func`` slack equal to the writing session: setup +5.95 ps
-at SS, hold +2.11 ps at FF). HANDOFFFINAL
+at SS, hold +2.11 ps at FF). ``make final-handoff`` then wrote and checked the final revision:
+``HANDOFF PASS`` for the three levels in both modes (the final tile's ``func`` slack: setup +10.07 ps at SS, hold
++2.11 ps at FF).
 
 5. Release Runs
 ===============
