@@ -177,6 +177,10 @@ with an empty build folder and an empty home folder:
   12 minutes; the client's route was then killed for memory, while the fix stage's route of this pass (20 GB) ran
   beside both partitions' routes. It was stopped.
 - On 6bdeb33 with ``make -j1``: started at the end of this pass and still running when the pass was landed.
+  Its bank, rebuilt from synthesis to views in 41 minutes, equals this pass's build byte for byte in the
+  synthesized netlist, the placed database, the routed netlist and DEF, the SS Liberty view and the abstract; its
+  GDS has the same size and differs in 1,168 bytes, starting at the library header's date (the other differing
+  bytes were not looked at one by one). The client's route was running at landing.
 
 6. Not Done and Noticed
 =======================
