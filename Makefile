@@ -351,29 +351,89 @@ ci: ci-bench lmt_bank-place lmt_bank-check check-fails ci-early xcheck formal fo
 # Sign-off and hand-off
 # ----------------------------------------------------------------------------
 
-# Every level is rebuilt as far as its GDS and views, then judged whole, the
-# partitions first, because the tile's levels check reads their verdicts.
+# Every level is rebuilt as far as its GDS and views, then judged whole. Each
+# step below records its exit status under $(SIGNOFF_STATUS) and never stops
+# make, so every step runs even when an earlier one fails, and the signoff
+# target then fails if any step did. Under make -j the steps that need no
+# other run side by side: the partitions' sign-offs and the final bank beside
+# the base tile's stages, the base's scripts beside the final tile. A tile is
+# judged after its partitions, because its levels check reads their verdicts,
+# and the IR sums after every level of their revision. Run one after another,
+# the steps take longer than a working day on one machine (run record Tenth
+# Pass); make -k -j3 signoff keeps three going and runs every step it can.
 SIGNOFF_JOBS   := 8
+SIGNOFF_STATUS := build/signoff_status
 
 # The final revision follows the base, built and judged in a tree of its own
 # by the rules of eco/flow.mk, whose make runs these rules with WITH_FINAL=no.
 WITH_FINAL     ?= yes
 
-.PHONY: signoff handoff
-# The project's own scripts follow: flat timing, scan shift and the targets
-# that the command does not measure. Every step runs even when an earlier one
-# fails, and the target fails if any of them did.
-signoff: $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/views/$(level).lef)
+BASE_FILES     := $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/views/$(level).lef)
+
+# $(1): step, $(2): command
+define signoff_step
+	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$(1)
+	@echo "signoff step $(1): started at `date -u +%FT%T`"
+	@$(2); code=$$?; echo $$code > $(SIGNOFF_STATUS)/$(1); \
+	  echo "signoff step $(1): exit $$code at `date -u +%FT%T`"
+endef
+
+BASE_STEPS     := lmt_bank lmt_client lmt_tile flat-sta scan-sim targets
+FINAL_STEPS    := final-bank final-lmt_bank final-lmt_client final-tile final-lmt_tile final-scripts
+SIGNOFF_STEPS  := $(BASE_STEPS) $(if $(filter yes,$(WITH_FINAL)),$(FINAL_STEPS))
+
+.PHONY: signoff handoff $(addprefix signoff-,$(SIGNOFF_STEPS))
+# The project's own scripts follow the levels: flat timing, scan shift and
+# the targets that the command does not measure.
+signoff: $(addprefix signoff-,$(SIGNOFF_STEPS))
 	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	  code=`cat $(SIGNOFF_STATUS)/$$step 2>/dev/null`; \
+	  printf 'signoff step %-16s exit %s\n' $$step "$${code:-none}"; \
+	  [ "$$code" = 0 ] || status=1; \
 	done; \
-	$(MAKE) --no-print-directory flat-sta || status=1; \
-	$(MAKE) --no-print-directory scan-sim || status=1; \
-	$(MAKE) --no-print-directory targets || status=1; \
-	if [ "$(WITH_FINAL)" = yes ]; then $(MAKE) --no-print-directory final-signoff || status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "make signoff: at least one level or script failed"; fi; \
 	exit $$status
+
+signoff-lmt_bank: build/lmt_bank/final.gds build/lmt_bank/views/lmt_bank.lef
+	$(call signoff_step,lmt_bank,signoff run signoff/lmt_bank.toml -j $(SIGNOFF_JOBS))
+
+signoff-lmt_client: build/lmt_client/final.gds build/lmt_client/views/lmt_client.lef
+	$(call signoff_step,lmt_client,signoff run signoff/lmt_client.toml -j $(SIGNOFF_JOBS))
+
+signoff-lmt_tile: build/lmt_tile/final.gds build/lmt_tile/views/lmt_tile.lef | signoff-lmt_bank signoff-lmt_client
+	$(call signoff_step,lmt_tile,signoff run signoff/lmt_tile.toml -j $(SIGNOFF_JOBS))
+
+signoff-flat-sta: $(BASE_FILES)
+	$(call signoff_step,flat-sta,$(MAKE) --no-print-directory flat-sta)
+
+signoff-scan-sim: $(BASE_FILES)
+	$(call signoff_step,scan-sim,$(MAKE) --no-print-directory scan-sim)
+
+signoff-targets: $(BASE_FILES) | signoff-lmt_bank signoff-lmt_client signoff-lmt_tile
+	$(call signoff_step,targets,$(MAKE) --no-print-directory targets)
+
+# The final tree takes the base's routed client, and the final tile starts
+# from the base's routed tile. Only these steps touch the tree, one after
+# another, since the tree's copy of the flow is taken again by final-tree.
+signoff-final-bank: build/lmt_client/final.gds build/lmt_client/views/lmt_client.lef \
+    build/lmt_client/views/lmt_client.gds
+	$(call signoff_step,final-bank,$(MAKE) --no-print-directory final-bank)
+
+signoff-final-lmt_bank: | signoff-final-bank
+	$(call signoff_step,final-lmt_bank,signoff run signoff/final/lmt_bank.toml -j $(SIGNOFF_JOBS))
+
+signoff-final-lmt_client: | signoff-final-bank
+	$(call signoff_step,final-lmt_client,signoff run signoff/final/lmt_client.toml -j $(SIGNOFF_JOBS))
+
+signoff-final-tile: build/lmt_tile/final.gds | signoff-final-bank
+	$(call signoff_step,final-tile,$(MAKE) --no-print-directory final-tile-only)
+
+signoff-final-lmt_tile: | signoff-final-tile signoff-final-lmt_bank signoff-final-lmt_client
+	$(call signoff_step,final-lmt_tile,signoff run signoff/final/lmt_tile.toml -j $(SIGNOFF_JOBS))
+
+signoff-final-scripts: | signoff-final-lmt_tile signoff-final-lmt_bank signoff-final-lmt_client
+	$(call signoff_step,final-scripts,$(MAKE) --no-print-directory final-scripts)
 
 # Flat timing of a level with its partitions' netlists and parasitics, one
 # session for each mode and corner. FLAT_SOURCE=signoff reads the layout and
@@ -385,8 +445,16 @@ FLAT_INPUTS    ?= build
 FLAT_MODES     ?= func shift
 FLAT_CORNERS   ?= SS TT FF
 FLAT_OUT       ?= build/flat_sta
+FLAT_SDC_DIR    = $(FLAT_OUT)/constraints
 FLAT_THREADS   := 4
 STA            := sta -no_init -no_splash -exit
+
+# Folder whose flow and build/LEVEL/views write the constraints of each
+# session (flow/flat_sdc.tcl): the port budgets count from the register
+# nearest the mean clock arrival among the level's own registers, found at
+# the session's corner with the partitions as views, as sign-off finds it,
+# and named in the file that flat timing reads.
+FLAT_TREE      ?= .
 
 # Drivers of a loaded net that may lack parasitics
 FLAT_UNANNOTATED_LIMIT ?= 0
@@ -404,7 +472,7 @@ $(FLAT_KIT)/%.lib: build/kit/%.lib
 
 flat_sta_env = FLAT_LEVEL=$(FLAT_LEVEL) FLAT_SOURCE=$(FLAT_SOURCE) FLAT_INPUTS=$(FLAT_INPUTS) \
   FLAT_OUT=$(FLAT_OUT) FLAT_KIT=$(FLAT_KIT) FLAT_THREADS=$(FLAT_THREADS) \
-  FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT)
+  FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_SDC_DIR=$(FLAT_SDC_DIR)
 
 flat_sta_header = printf '%-10s %-5s %-6s %9s %12s %6s %9s %9s %12s %6s %9s %6s %7s %s\n' \
   level mode corner setup setup_tns ends crossing hold hold_tns ends crossing unann seconds verdict
@@ -413,11 +481,21 @@ flat_sta_header = printf '%-10s %-5s %-6s %9s %12s %6s %9s %9s %12s %6s %9s %6s 
 flat-sta: $(FLAT_SEQ_LIBS) | $(KIT_LIBS)
 	@mkdir -p $(FLAT_OUT)/$(FLAT_LEVEL)
 	@status=0; \
+	rm -rf $(FLAT_SDC_DIR); \
+	mkdir -p $(FLAT_SDC_DIR); \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    session=$(FLAT_OUT)/$(FLAT_LEVEL)/$${mode}_$$corner; \
 	    rm -rf $$session; \
 	    echo "flat timing of $(FLAT_LEVEL), $$mode at $$corner"; \
+	    sdc=$(abspath $(FLAT_SDC_DIR))/$(FLAT_LEVEL)_$${mode}_$$corner.sdc; \
+	    ( cd $(FLAT_TREE) && LEVEL=$(FLAT_LEVEL) MODE=$$mode CORNER=$$corner FLAT_SDC=$$sdc \
+	        FLAT_INPUTS=$(abspath $(FLAT_INPUTS)) FLAT_THREADS=$(FLAT_THREADS) timeout 3600 \
+	        openroad -no_init -no_splash -threads $(FLAT_THREADS) -exit -log $$sdc.log flow/flat_sdc.tcl \
+	        > /dev/null 2>&1 ); \
+	    code=$$?; \
+	    grep -h "^flat_sdc:" $$sdc.log; \
+	    [ $$code -eq 0 ] || { echo "FLAT STA FAIL: $$mode $$corner: constraints not written, see $$sdc.log"; status=1; }; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(flat_sta_env) timeout 3600 $(STA) flow/flat_sta.tcl \
 	      > $$session.log 2>&1; \
 	    code=$$?; \
@@ -443,7 +521,8 @@ flat-sta: $(FLAT_SEQ_LIBS) | $(KIT_LIBS)
 	exit $$status
 
 # Every case spoils one input of a single session, which must fail on
-# exactly that fault.
+# exactly that fault. The cases read the stand-alone constraints that make
+# flat-sta wrote under the same FLAT_OUT.
 FLAT_CASE_MODE   ?= func
 FLAT_CASE_CORNER ?= SS
 
@@ -464,6 +543,7 @@ flat-sta-fails: $(FLAT_SEQ_LIBS) | $(KIT_LIBS)
 	$(call flat_sta_case,flat_sta_lost_net,1 drivers unannotated)
 	$(call flat_sta_case,flat_sta_cut_net,.* does not match the netlist: )
 	$(call flat_sta_case,flat_sta_wide_uncertainty,setup slack )
+	$(call flat_sta_case,flat_sta_sdc_source,constraints .* source )
 
 # GDS, abstract, Liberty at three corners, routed netlist, parasitics under
 # each corner's name and stand-alone constraints of both modes, for every

@@ -73,7 +73,13 @@ $(FINAL_TILE)/5_eco.odb: $(FINAL_TILE)/tile_eco.inputs
 
 # The sub-makes run one after another, because the change order reads the
 # bank's views and the tile's final stage reads the change order.
+# final-tile-only leaves the tree and the bank as they are, for make
+# signoff, whose final bank is judged meanwhile.
+.PHONY: final-tile-only
 final-tile: final-bank
+	$(MAKE) --no-print-directory final-tile-only
+
+final-tile-only:
 	$(MAKE) --no-print-directory $(FINAL_TILE)/5_eco.odb
 	$(final_make) lmt_tile-views
 
@@ -179,7 +185,7 @@ final-signoff: final-views
 # frozen floorplan, the kept final tile (final-tile-same) and the IR sum.
 final-scripts:
 	@status=0; \
-	$(MAKE) --no-print-directory flat-sta FLAT_INPUTS=$(FINAL_BUILD) FLAT_OUT=build/final/flat_sta || status=1; \
+	$(MAKE) --no-print-directory flat-sta FLAT_INPUTS=$(FINAL_BUILD) FLAT_TREE=$(FINAL_TREE) FLAT_OUT=build/final/flat_sta || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_BUILD=build/final/scan_sim SCAN_TILE=$(FINAL_TILE)/final.v \
 	  SCAN_BANK=$(FINAL_BUILD)/lmt_bank/final.v SCAN_CLIENT=$(FINAL_BUILD)/lmt_client/final.v || status=1; \
 	$(final_make) -k REVISION=final $(addsuffix -targets,$(LEVELS)) || status=1; \

@@ -9,6 +9,7 @@ set mode       $::env(FLAT_MODE)
 set corner     $::env(FLAT_CORNER)
 set source     $::env(FLAT_SOURCE)
 set inputs     $::env(FLAT_INPUTS)
+set sdc_dir    $::env(FLAT_SDC_DIR)
 set out_dir    $::env(FLAT_OUT)/$level/${mode}_$corner
 set unannotated_limit $::env(FLAT_UNANNOTATED_LIMIT)
 set path_count 10
@@ -85,7 +86,17 @@ foreach module [list $level {*}$hardened_blocks] {
     }
   }
 }
-set sdc constraints/$level.$mode.sdc
+# The level's port budgets count from the register nearest the mean clock
+# arrival, which the constraints find with the sign-off tool's helper among
+# the registers that the session holds. Sign-off reads the level with its
+# partitions as views, one corner a session, and the helper leaves hardened
+# blocks out, so the reference is one of the level's own registers; a flat
+# session would take it among the registers of every level (ninth pass: a
+# register of u_bank1, 19.7 ps later at SS than sign-off's). So the Makefile
+# first writes the constraints of this mode and corner with the reference
+# registers that the level's own session finds (flow/flat_sdc.tcl), and they
+# are read here.
+set sdc $sdc_dir/${level}_${mode}_$corner.sdc
 
 # The kit's clock gates pass the falling clock edge under a condition on ENA
 # and SE. With the scan enable held by case analysis, OpenSTA drops that arc
@@ -112,6 +123,16 @@ foreach file [list {*}$libraries {*}[dict values $netlists] {*}[dict values $par
 foreach module [list $level {*}$hardened_blocks] {
   if {![dict exists $parasitics $module]} {
     fail "no parasitics are listed for $module"
+  }
+}
+
+# Constraints that source a file would resolve the reference registers here.
+if {[file isfile $sdc]} {
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  if {[regexp -line {^\s*source\s+(\S+)} $text -> sourced]} {
+    fail "constraints $sdc source $sourced: flat timing reads the level's stand-alone constraints"
   }
 }
 if {[llength $faults]} {
