@@ -384,8 +384,10 @@ SIGNOFF_STEPS  := $(BASE_STEPS) $(if $(filter yes,$(WITH_FINAL)),$(FINAL_STEPS))
 
 .PHONY: signoff handoff $(addprefix signoff-,$(SIGNOFF_STEPS))
 # The project's own scripts follow the levels: flat timing, scan shift and
-# the targets that the command does not measure.
-signoff: $(addprefix signoff-,$(SIGNOFF_STEPS))
+# the targets that the command does not measure. The levels' files come
+# first, so that make -j gives a free job to the next stage of the tile, the
+# longest chain, before any step.
+signoff: $(BASE_FILES) $(addprefix signoff-,$(SIGNOFF_STEPS))
 	@status=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  code=`cat $(SIGNOFF_STATUS)/$$step 2>/dev/null`; \
