@@ -451,8 +451,9 @@ FLAT_SDC_DIR    = $(FLAT_OUT)/constraints
 FLAT_THREADS   := 4
 STA            := sta -no_init -no_splash -exit
 
-# Folder whose flow and build/LEVEL/views write the constraints of each
-# session (flow/flat_sdc.tcl): the port budgets count from the register
+# Folder whose flow/lib, setup and build/LEVEL/views write the constraints of
+# each session (flow/flat_sdc.tcl of this checkout, since a tree's copy of the
+# flow may predate it): the port budgets count from the register
 # nearest the mean clock arrival among the level's own registers, found at
 # the session's corner with the partitions as views, as sign-off finds it,
 # and named in the file that flat timing reads.
@@ -493,7 +494,7 @@ flat-sta: $(FLAT_SEQ_LIBS) | $(KIT_LIBS)
 	    sdc=$(abspath $(FLAT_SDC_DIR))/$(FLAT_LEVEL)_$${mode}_$$corner.sdc; \
 	    ( cd $(FLAT_TREE) && LEVEL=$(FLAT_LEVEL) MODE=$$mode CORNER=$$corner FLAT_SDC=$$sdc \
 	        FLAT_INPUTS=$(abspath $(FLAT_INPUTS)) FLAT_THREADS=$(FLAT_THREADS) timeout 3600 \
-	        openroad -no_init -no_splash -threads $(FLAT_THREADS) -exit -log $$sdc.log flow/flat_sdc.tcl \
+	        openroad -no_init -no_splash -threads $(FLAT_THREADS) -exit -log $$sdc.log $(abspath flow/flat_sdc.tcl) \
 	        > /dev/null 2>&1 ); \
 	    code=$$?; \
 	    grep -h "^flat_sdc:" $$sdc.log; \
