@@ -96,7 +96,10 @@ client's 21.9 ps over 3,051 ports (at most 28.8 ps); the hold figures reach 23.0
 (client). A level that times a partition by its views therefore reads paths across the partition's pins with
 that much more slack than the layout has, on both setup and hold. The tile's fix stage takes each partition
 input's setup figure off the views' slack (``flow/lib/fix.tcl``), and flat timing of the three levels together
-(``make flat-sta``) is the check of the crossing paths. The tables are not part of the hand-off files.
+(``make flat-sta``) is the check of the crossing paths. The tables are not part of the hand-off files. Flat timing
+reads, for each mode and corner, the tile's constraints with the reference registers that the tile's own session
+finds at that corner (``flow/flat_sdc.tcl``), because a session of the flat netlist would find the mean clock
+arrival among every level's registers, not among the top's own as sign-off and the hand-off do (section 2.4).
 
 The mean insertion delay at SS of each level's views is given below.
 

@@ -1276,6 +1276,20 @@ the partitions' own derates out of every arc (Integration, section 2.3). Flat ti
 check of every path across a partition pin, and the tile's fix stage takes each partition input's derate share,
 measured on the routed partition by ``flow/lib/derate.tcl``, off the views' slack before it judges the pin.
 
+The tile's port budgets count from the register nearest the mean clock arrival, which the sign-off tool's
+procedure finds among the registers of the session, leaving hardened blocks out. Sign-off reads the tile with its
+partitions as views, one corner a session, so the reference is one of the top's own registers, chosen at that
+corner. A flat session holds every level's registers and would choose among them all: on the ninth pass's final
+revision a register of ``u_bank1`` 18.8 ps later than the top's. Flat timing therefore first writes, for each mode
+and corner, the constraints with the reference registers that the tile's own session finds at that corner
+(``flow/flat_sdc.tcl``), and reads those (run record Tenth Pass).
+
+``make signoff`` runs as steps that record their exit status in ``build/signoff_status`` and never stop make, so
+that every step runs even when an earlier one fails and the target then fails if any did. Under ``make -k -j3
+signoff`` the steps that need no other run side by side: the partitions' sign-offs and the final bank beside the
+tile's stages, the base's scripts beside the final tile. Run one after another, the whole took longer than a
+working session (run record Tenth Pass).
+
 13. Final Revision Flow
 =======================
 
@@ -1358,8 +1372,8 @@ The frozen table does not compare rows, track grids, macro positions or the supp
 ``eco/check_frozen_floorplan.tcl`` compares them for every level, with the blockages, and fails on any shape of
 the base that is missing or any that is new.
 
-The commands of the final revision are listed below. ``make signoff`` and ``make handoff`` run the final
-revision's part after the base's.
+The commands of the final revision are listed below. ``make signoff`` runs the final revision's steps beside
+the base's (section 12), and ``make handoff`` runs the final revision's part after the base's.
 
 ============================ ==========================================================================
 Command                      Does

@@ -110,6 +110,8 @@ tile     flat        6bdeb33      +1.3     0         +2.1                       
 tile fin swap        6bdeb33      +10.1    0         +1.4     0          0     4,576      ninth_pass
 tile fin sign-off    6bdeb33      +10.1    0         +2.1     0          0     4,576      ninth_pass
 tile fin flat        6bdeb33      -7.5     -7.5      +2.1                                 ninth_pass
+tile     flat        a7df517      -2.0     -12.0     +2.1                                 tenth_pass
+tile fin flat        a7df517      +10.1    0         +2.1                                 tenth_pass
 ======== =========== ============ ======== ========= ======== ========== ===== ========== =====================
 
 The bank row of 126b03c is the placement that ``make ci`` ran on a clean clone of that commit, whose bank RTL,
@@ -147,6 +149,11 @@ The rows of 6bdeb33 are the ninth pass (``runs/ninth_pass.rst``): the fix stage'
 swap database, its sign-off, and flat timing of the three levels (``flat``, worst of every mode and corner); its
 first two runs were stopped in their route passes and have no row. The ``tile fin`` rows are the final tile on
 it.
+
+The flat rows of a7df517 are the tenth pass (``runs/tenth_pass.rst``): flat timing of the ninth pass's files with
+each port budget counted from the register that the tile's own session chooses at the corner. The final tree's
+run followed ``make final-tree``, which gave the tree's copy of the flow the new script; 3b05f29 runs the
+checkout's copy instead.
 
 The commit named is the one whose RTL, constraints and flow the run used. The placement runs of d4ac161 ran on the
 flow scripts of that commit before a renamed variable and reworded comments, which change no command.
