@@ -200,6 +200,9 @@ $(eval $(call level_rules,lmt_bank,,,5_swap))
 $(eval $(call level_rules,lmt_client,,,5_swap))
 $(eval $(call level_rules,lmt_tile,$(ROUTED_VIEWS),$(ROUTED_VIEWS),5_fix))
 
+# The order in which the tile's error stage fills its rows
+build/lmt_tile/floorplan.inputs: flow/lmt_tile/error_stage.tcl
+
 # Last fixes on the routed tile (flow/lib/fix.tcl): a buffer on each net
 # over the slew bar, routed with every other wire held
 # (flow/lib/fix_route.py), a faster flavour for the delay chain of a port

@@ -154,7 +154,13 @@ foreach pattern {u_core_reset.u_stage1 u_core_reset.u_stage2 table_ready_client$
 # The error events' second register stage is fixed halfway between the east
 # bank and the register block, since the placer left it beside its first
 # stage under the banks and the path to the register file kept its 480 um.
-# The registers fill rows eastward from the site, a few microns each.
+# The registers fill rows eastward from the site, a few microns each, in the
+# order of flow/lmt_tile/error_stage.tcl. The script used to sort the
+# instance handles, whose text is a memory address, so that each run filled
+# the rows in another order (tenth pass: three runs on the same inputs, three
+# floorplans); the order is now the one of the tile that every later pass was
+# closed on, written out from its floorplan by flow/lmt_tile/error_stage_order.tcl.
+source flow/lmt_tile/error_stage.tcl
 lassign $error_stage_site stage_x stage_y
 set stage_rows {}
 foreach row [$block getRows] {
@@ -164,9 +170,12 @@ foreach row [$block getRows] {
   lappend stage_rows [list [$bounds yMin] $row]
 }
 set stage_rows [lmap entry [lsort -integer -index 0 $stage_rows] {lindex $entry 1}]
-set stage_insts [lsort -dictionary [lmap inst [$block getInsts] {
-  expr {[regexp {^err_.*_mid} [$inst getName]] ? $inst : [continue]}}]]
-stop_on [expr {[llength $stage_insts] == 0}] "no error stage registers err_*_mid"
+set stage_names [lsort [lmap inst [$block getInsts] {
+  expr {[regexp {^err_.*_mid} [$inst getName]] ? [$inst getName] : [continue]}}]]
+stop_on [expr {[llength $stage_names] == 0}] "no error stage registers err_*_mid"
+stop_on [expr {$stage_names ne [lsort $error_stage_order]}] \
+  "the netlist's err_*_mid registers are not those of flow/lmt_tile/error_stage.tcl"
+set stage_insts [lmap name $error_stage_order {$block findInst $name}]
 set taken {}
 foreach inst [$block getInsts] {
   if {[$inst isPlaced]} {
