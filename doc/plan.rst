@@ -1287,8 +1287,8 @@ and corner, the constraints with the reference registers that the tile's own ses
 Every stage runs with a pinned thread count and must repeat itself: a rebuild from a clean checkout wrote the
 bank's and the client's databases byte for byte as the build before it (run record Ninth Pass). The tile's
 floorplan did not, since it filled the error stage's rows in the sorted text of instance handles, which are
-memory addresses; the order is now written out (``flow/lmt_tile/error_stage.tcl``), and the tile's floorplan,
-placement and clock tree rebuilt byte for byte (run record Tenth Pass, section 3).
+memory addresses; the order is now written out (``flow/lmt_tile/error_stage.tcl``), and the tile rebuilt byte
+for byte from its floorplan through the change order and the swap stage (run record Tenth Pass, section 3).
 
 ``make signoff`` runs as steps that record their exit status in ``build/signoff_status`` and never stop make, so
 that every step runs even when an earlier one fails and the target then fails if any did. Under ``make -k -j3

@@ -138,7 +138,12 @@ Stage database               Ended                Against main's build
 ``2_floorplan.odb``          11:41                equal, byte for byte
 ``3_place.odb``              11:48                equal, byte for byte
 ``4_cts.odb``                12:04                equal, byte for byte
-ROUTE_ROWS
+``5_route.odb``              12:57                equal, byte for byte (same violation counts in
+                                                  every detailed-route iteration)
+``5_eco.odb`` and SPEF       13:47                equal, byte for byte (the SPEF from line 5 on,
+                                                  below its date)
+``5_swap.odb``               13:57                equal, byte for byte
+FIX_ROWS
 ============================ ==================== ==================================================
 
 4. Not Done and Noticed
