@@ -1288,7 +1288,7 @@ Every stage runs with a pinned thread count and must repeat itself: a rebuild fr
 bank's and the client's databases byte for byte as the build before it (run record Ninth Pass). The tile's
 floorplan did not, since it filled the error stage's rows in the sorted text of instance handles, which are
 memory addresses; the order is now written out (``flow/lmt_tile/error_stage.tcl``), and the tile rebuilt byte
-for byte from its floorplan through the change order and the swap stage (run record Tenth Pass, section 3).
+for byte from its floorplan to its final database and views (run record Tenth Pass, section 3).
 
 ``make signoff`` runs as steps that record their exit status in ``build/signoff_status`` and never stop make, so
 that every step runs even when an earlier one fails and the target then fails if any did. Under ``make -k -j3

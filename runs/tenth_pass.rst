@@ -143,8 +143,17 @@ Stage database               Ended                Against main's build
 ``5_eco.odb`` and SPEF       13:47                equal, byte for byte (the SPEF from line 5 on,
                                                   below its date)
 ``5_swap.odb``               13:57                equal, byte for byte
-FIX_ROWS
+``5_fix.odb``                14:30                equal, byte for byte (edit report and the markers
+                                                  of each route pass too: 32, 10, 4, 0)
+final database, DEF, netlist 14:32                equal, byte for byte; SPEF below its date
+views (abstract, Liberty)    14:34                equal, byte for byte (SS, TT, FF and latency)
+``final.gds``                14:33                same size, 1,476 bytes differ, from the library
+                                                  header's date at byte 18 on (not read one by one)
 ============================ ==================== ==================================================
+
+So the committed flow now rebuilds the tile that the ninth pass signed off, from a clean checkout and its own
+floorplan, to the same databases, parasitics and views; its sign-off and the final revision's steps were not run
+again on the release checkout in this pass.
 
 4. Not Done and Noticed
 =======================
