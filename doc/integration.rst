@@ -17,8 +17,11 @@ keeps the outline, the pins and the macro positions of the base.
 Every level of both revisions has passed sign-off on its current files. The base partitions' views below come
 from the signed-off bank (run record Second Pass) and the signed-off client (run record Third Pass), whose
 sign-off runs passed again on their current GDS in the fifth pass and again in the sixth. The tile's figures come
-from its signed-off ninth pass (run record Ninth Pass). No release has been made, since that needs one ``make
-signoff`` from a clean checkout. The final revision is covered in section 9. Every figure names its run.
+from its signed-off ninth pass (run record Ninth Pass). Release 1.0 is commit 51b6155: one ``make signoff`` from
+a clean checkout of it rebuilt every level of both revisions to the same databases and views as those runs, and
+every level passed sign-off again; flat timing of the base revision misses setup by 2.0 ps at SS on scan enables
+of ``u_bank2`` reached from ``scan_en``, so the base revision is not signed off (run record Eleventh Pass). The
+final revision is covered in section 9. Every figure names its run.
 
 2. Hand-off Views
 =================

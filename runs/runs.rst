@@ -112,6 +112,15 @@ tile fin sign-off    6bdeb33      +10.1    0         +2.1     0          0     4
 tile fin flat        6bdeb33      -7.5     -7.5      +2.1                                 ninth_pass
 tile     flat        a7df517      -2.0     -12.0     +2.1                                 tenth_pass
 tile fin flat        a7df517      +10.1    0         +2.1                                 tenth_pass
+bank     sign-off    51b6155      +2.3     0         +7.6     0          0     4,293      eleventh_pass
+bank fin sign-off    51b6155      +12.9    0         +8.1     0          0     4,722      eleventh_pass
+client   sign-off    51b6155      +19.3    0         +6.1     0          0     3,184      eleventh_pass
+tile     sign-off    51b6155      +6.0     0         +2.1     0          0     4,576      eleventh_pass
+tile     flat        51b6155      -2.0     -12.0     +2.1                                 eleventh_pass
+tile fin sign-off    51b6155      +10.1    0         +2.1     0          0     4,576      eleventh_pass
+tile fin flat        51b6155      +10.1    0         +2.1                                 eleventh_pass
+tile     fix         51b6155 ~                                           3                eleventh_pass
+tile     fix         51b6155 ~~                                          4                eleventh_pass
 ======== =========== ============ ======== ========= ======== ========== ===== ========== =====================
 
 The bank row of 126b03c is the placement that ``make ci`` ran on a clean clone of that commit, whose bank RTL,
@@ -154,6 +163,12 @@ The flat rows of a7df517 are the tenth pass (``runs/tenth_pass.rst``): flat timi
 each port budget counted from the register that the tile's own session chooses at the corner. The final tree's
 run followed ``make final-tree``, which gave the tree's copy of the flow the new script; 3b05f29 runs the
 checkout's copy instead.
+
+The rows of 51b6155 are the eleventh pass (``runs/eleventh_pass.rst``): release 1.0's ``make -k -j3 signoff`` on a
+clean clone of that commit, each level's sign-off and flat timing of both revisions. The final bank's row is the
+repeatable build of its change order (29,643 cells). ``51b6155 ~`` and ``~~`` are the fix
+stage with a tap for ``u_bank2``'s ``scan_en`` from 51.2 um, at the keep-out's edge (stopped in its sixth pass) and
+clear of it (six passes); the DRC column gives the markers left on routed nets. Their code is not committed.
 
 The commit named is the one whose RTL, constraints and flow the run used. The placement runs of d4ac161 ran on the
 flow scripts of that commit before a renamed variable and reworded comments, which change no command.
