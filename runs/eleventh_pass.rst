@@ -129,8 +129,9 @@ latency file does not), and its sign-off here judges the repeatable final bank.
 
 - The release's sign-off runs in ``make signoff`` use no ``--release`` (the sign-off tool's release bars, under
   which an open item fails). Run again with it on the release checkout after the run, each with a folder of its
-  own (``--out``): ``lmt_client`` and ``lmt_bank`` give ``SIGNOFF PASS``; ``lmt_tile``'s run, started at 21:01,
-  was still in its DRC check at 21:55, when these records were written. The final levels were not run with it.
+  own (``--out``): ``lmt_client``, ``lmt_bank`` and ``lmt_tile`` give ``SIGNOFF PASS`` (the tile's from 21:01 to
+  21:57, 29 passed, setup +5.95 ps and hold +2.1 ps), each report marked as a release run. The final levels were
+  not run with it.
 - ``make handoff`` on the release checkout after the run wrote both revisions' hand-off; its check gives
   ``HANDOFF PASS`` for every level, mode and revision (12), with the views' slack equal to the writing session's.
 - The base revision is not signed off: flat timing misses by 2.0 ps (section 1). The code of the three tap runs
