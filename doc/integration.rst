@@ -248,7 +248,8 @@ both         shift     10,000 ps  ``scan_en`` held at 1, chains 0 to 22 on ``clk
                                   ``reg_clk``
 ============ ========= ========== ======================================================================
 
-Every path between the two clocks is bounded at 1,000 ps without a hold check, because the register port crosses
+Every path between the two clocks is bounded at 1,000 ps, except ``scan_en`` into the register clock's scan
+flip-flops, bounded at 2,000 ps from its reference arrival, without a hold check, because the register port crosses
 only through its four-phase handshake (plan, section 9.1). ``scan_en`` must be held at 0 in functional operation.
 
 4.2 Port Budgets

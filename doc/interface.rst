@@ -335,7 +335,8 @@ Bits           Width   Field
 ``upd_tready`` is a register output, gated by the core reset. It is low while the core is in reset and until the
 table clear has completed. It falls when the tile's two-entry update buffer is full. Beats leave that buffer in
 order, each when the update queue of its own sub-bank has room, so a beat to a full sub-bank queue also holds the
-beats behind it.
+beats behind it. ``rst_n`` acts as the stream's ARESETn. A source outside that reset may hold a beat valid through
+it, and the beat is accepted once ``upd_tready`` rises.
 
 5.2 Write Kinds
 ---------------
@@ -392,7 +393,8 @@ uncorrectable one.
 The register port runs on ``reg_clk``. A transfer starts at a rising edge of ``reg_clk`` at which ``csr_req`` is
 high and the port is idle. ``csr_we``, ``csr_addr`` and ``csr_wdata`` must be held stable while ``csr_req`` is high,
 until the acknowledge. The tile raises ``csr_ack`` for exactly one ``reg_clk`` cycle. For a read, ``csr_rdata``
-holds the register value in that cycle. ``csr_rdata`` is 0 in every other cycle and for writes. The transfer
+holds the register value in that cycle. ``csr_rdata`` is 0 in every other cycle and for writes. A reset asserted
+during that cycle ends ``csr_ack``, and ``csr_rdata``, at once, and the transfer does not complete. The transfer
 completes at the edge at which ``csr_req`` and ``csr_ack`` are both high. The requester drops ``csr_req`` after
 that edge, or keeps it high with the fields of the next transfer, which then starts as soon as the port is idle
 again.
@@ -438,8 +440,9 @@ raises events like the read of a read-modify-write (section 3.6), and a register
 the pause of section 3.6 includes the events of every drain (derived, to be measured).
 
 CORRECTED_COUNT and UNCORRECTABLE_COUNT add every event of their kind, up to eight in one cycle, and saturate at
-0xFFFF. The event of a lookup reaches the counters and LAST_UNCORRECTABLE in the second ``clk`` cycle after its
-response is presented, and a register read samples them no earlier than 8 ``clk`` cycles after its ``csr_req``
+0xFFFF. The event of a read reaches the counters and LAST_UNCORRECTABLE a fixed number of cycles after the read.
+For a lookup answered in 9 cycles this is the second ``clk`` cycle after its response is presented. For a lookup
+whose response waits after its read, it is earlier. A register read samples them no earlier than 8 ``clk`` cycles after its ``csr_req``
 rises. A register read whose ``csr_req`` rises after a lookup's response therefore includes that lookup's event.
 
 A write of 1 to CONTROL bit 0 sets both counters to 0. The clear takes effect in the core domain no earlier than 8
@@ -460,13 +463,13 @@ a core reset. SCRUB_INTERVAL sets its period in units of 64 cycles. The reset va
 sub-bank in every 1,024 cycles and a full pass of a sub-bank in 524,288 cycles (0.52 ms at 1.0 GHz). The interval
 timer starts when the table clear after reset ends, so the first read is due at once and is granted in the first
 idle cycle after the clear. A new SCRUB_INTERVAL value applies to the interval in progress, which ends when its
-count of 64-cycle units reaches the new value, or at the next unit when the count has already passed it.
+count of 64-cycle units reaches the new value, or at the next unit when the count has already reached or passed it.
 
 At the start of each interval one scrub read becomes due. It takes the first cycle in which the sub-bank has no
 other request. If the interval ends before it was granted, it becomes overdue and takes priority over updates and
 lookups until granted. Due reads do not accumulate, so at most one is pending per sub-bank. An interval of 0 stops
 the scrubber and drops a pending read. The row pointer keeps its place, and the walk continues from it when a
-nonzero interval is written. The smallest nonzero interval limits the scrubber to one read and one write slot in
+nonzero interval is written, and a new interval starts then, with its read due at once. The smallest nonzero interval limits the scrubber to one read and one write slot in
 64 cycles, so no interval stops the lookups or the updates.
 
 A scrub read that finds a single-bit error writes the corrected word back to the row. The write-back is cancelled,

@@ -90,7 +90,9 @@ register at edge U, enters the bank's input register at U + 1, is written into t
 U + 3 at the earliest. The bank registers the returned credit at that grant, the top's counter increments at U + 4,
 and the next beat can leave at U + 5. The update loop is therefore 5 cycles, and 2 credits let one sub-bank take 2
 beats in 5 cycles. Beats to different sub-banks use different credits, so the stream runs at one beat per cycle
-when its beats spread over the sub-banks. The specified load of one update in 16 cycles needs a small part of that.
+when its beats spread over the sub-banks. The 2 beats in 5 cycles are for one sub-bank alone. Partial beats
+alternating over two sub-banks run at 8 in 11 cycles. Above the specified load, the rate over fewer than eight
+sub-banks is free. The specified load of one update in 16 cycles needs a small part of that.
 An update whose mask is partial also holds its sub-bank's row for the 4 cycles of its read-modify-write, which only
 delays a following update to the same row.
 
@@ -702,7 +704,8 @@ four-phase level handshake. The request level goes through an ``lmt_sync`` into 
 through another into ``reg_clk``. The held write, address and data registers on ``reg_clk`` are captured on
 ``clk`` only after the synchronized request is seen, and the read data on ``clk`` is captured on ``reg_clk`` only
 after the synchronized acknowledge, so both buses are stable for at least two cycles of the capturing clock. Every
-path between the two clocks is therefore bounded at 1,000 ps (one core cycle) and not checked for hold, and the
+path between the two clocks is therefore bounded at 1,000 ps (one core cycle), except ``scan_en`` into the
+register clock's scan flip-flops, bounded at 2,000 ps from its reference arrival, and not checked for hold. The
 asynchronous reset inputs are bounded at 1,000 ps to their synchronizers. Both exceptions carry their reasons in
 the top's constraints.
 
