@@ -718,7 +718,7 @@ Port                    Width      Dir   Edge   Function
 
 Each sub-bank queue holds ``QUEUE_DEPTH`` (4) lookups per client. The bank returns a queue credit for every entry
 it frees and never receives a request without a credit. A pop is sent only for a (sub-bank, client) pair with a
-buffered response, and the bank returns the buffered response of that client in its lowest slot. The update
+buffered response, and the bank returns the oldest buffered response of that client. The update
 queue holds 2 beats per sub-bank and is fed under the top's own credits. Every beat and the scrub interval are
 registered at the bank's input, and the beat is then encoded once for both sub-banks. A full-mask beat is written
 as encoded, and a partial one is merged and encoded again in the sub-bank's write slot.

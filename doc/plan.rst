@@ -118,8 +118,9 @@ in-flight table          3        one entry per cycle between a read and its wri
 
 The output buffer counts a slot as taken from the lookup's grant, not from the write of its response two cycles
 later, and a lookup is granted only while a slot is free by that count. A response therefore never finds the
-buffer full. A pop takes the named client's response in the lowest slot, so responses of one client from one
-sub-bank can leave in any order.
+buffer full. A pop takes the named client's oldest response, by an age order among the eight slots like the
+issue window's. The responses of one client from one sub-bank therefore leave in the order of their writes, and a
+buffered response leaves after at most 7 pops of its client from that sub-bank.
 
 4.3 Sub-bank Arbitration
 ------------------------

@@ -34,6 +34,7 @@ module lmt_csr_port (
   logic armed;
   logic requester_reset_seen;
   logic hold_clk;
+  logic [31:0] read_hold;
 
   // reset distribution
   always_ff @(posedge reg_clk) begin
@@ -76,15 +77,18 @@ module lmt_csr_port (
     if (!rst_n_local) begin
       request   <= 1'b0;
       ack_pulse <= 1'b0;
-      csr_rdata <= '0;
+      read_hold <= '0;
     end else begin
       request   <= start || (request && !finish);
       ack_pulse <= finish;
-      csr_rdata <= finish ? read_data : '0;
+      read_hold <= finish ? read_data : '0;
     end
   end
 
-  assign csr_ack = ack_pulse && rst_n;
+  // The raw reset input ends the acknowledge at once, and csr_rdata with it,
+  // so that csr_rdata is 0 whenever csr_ack is low.
+  assign csr_ack   = ack_pulse && rst_n;
+  assign csr_rdata = read_hold & {32{csr_ack}};
 
   // ==========================================================================
   // Held request

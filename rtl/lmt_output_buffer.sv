@@ -34,6 +34,8 @@ module lmt_output_buffer
   logic [2:0]        slot_client [SLOTS];
   logic [SLOT_W-1:0] slot_response [SLOTS];
   logic [SLOTS-1:0]  free_select;
+  logic [SLOTS-1:0]  older [SLOTS];
+  logic [SLOTS-1:0]  blocked;
   logic [SLOTS-1:0]  pop_match;
   logic [SLOTS-1:0]  pop_select;
   logic [SLOT_W-1:0] pop_response;
@@ -51,18 +53,44 @@ module lmt_output_buffer
     end
   end
 
-  // lowest slot of the popped client
-  for (genvar k = 0; k < SLOTS; k++) begin : g_match
-    assign pop_match[k] = pop_valid & slot_valid[k] & (slot_client[k] == pop_client);
+  // Age order, one register per pair. older[i][j] is set when slot i was
+  // written before slot j.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_age_row
+    assign older[i][i] = 1'b0;
+    for (genvar j = i + 1; j < SLOTS; j++) begin : g_age_column
+      logic pair_order;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          pair_order <= 1'b0;
+        end else if (write & free_select[j]) begin
+          pair_order <= 1'b1;
+        end else if (write & free_select[i]) begin
+          pair_order <= 1'b0;
+        end
+      end
+
+      assign older[i][j] = pair_order;
+      assign older[j][i] = !pair_order;
+    end
   end
 
+  // A slot is blocked while an older slot holds a response of the same
+  // client. The terms are registers only, so the pop's client reaches the
+  // select through one gate more than its compare.
   always_comb begin
-    pop_select = '0;
-    for (int k = SLOTS - 1; k >= 0; k--) begin
-      if (pop_match[k]) begin
-        pop_select = SLOTS'(1) << k;
+    for (int k = 0; k < SLOTS; k++) begin
+      blocked[k] = 1'b0;
+      for (int j = 0; j < SLOTS; j++) begin
+        blocked[k] = blocked[k] || (slot_valid[j] && older[j][k] && (slot_client[j] == slot_client[k]));
       end
     end
+  end
+
+  // oldest slot of the popped client
+  for (genvar k = 0; k < SLOTS; k++) begin : g_match
+    assign pop_match[k]  = pop_valid & slot_valid[k] & (slot_client[k] == pop_client);
+    assign pop_select[k] = pop_match[k] & ~blocked[k];
   end
 
   // Slots are counted from the grant, so that every granted lookup finds a
