@@ -81,7 +81,8 @@
       "+test=scrub_hazard",
       "+test=resets_core",
       "+test=resets_reg",
-      "+test=resets_both"
+      "+test=resets_both",
+      "+test=hot_subbank"
     ]
   },
   "spec": "doc/interface.rst",

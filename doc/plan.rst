@@ -120,7 +120,12 @@ The output buffer counts a slot as taken from the lookup's grant, not from the w
 later, and a lookup is granted only while a slot is free by that count. A response therefore never finds the
 buffer full. A pop takes the named client's oldest response, by an age order among the eight slots like the
 issue window's. The responses of one client from one sub-bank therefore leave in the order of their writes, and a
-buffered response leaves after at most 7 pops of its client from that sub-bank.
+buffered response leaves after at most 7 pops of its client from that sub-bank. With seven clients on one sub-bank
+and an eighth on every sub-bank, the eighth's lookup finds at most 9 of its own ahead (skid buffer 1, window 4,
+queue 4), and each of the 10 grants follows at most 7 to other clients. Its response waits behind at most 7 older
+ones, and each pop follows at most 7 of the client from other sub-banks and 7 of the sub-bank to other clients.
+The latency is therefore at most 9 + 10 x 8 + 8 x 15 = 209 cycles, an estimate that takes a grant in every cycle
+of the sub-bank.
 
 4.3 Sub-bank Arbitration
 ------------------------
@@ -852,8 +857,9 @@ has at most twelve runs, together under 40 seconds. The reset runs hold each res
 specification's minimum length.
 
 The runs are listed below by their ``+test`` argument. A run ends with ``BENCH PASS`` only when every response
-and register value matched the reference model and no check failed, and a watchdog ends a run that hangs. Their
-results are recorded in the run records, and none is claimed here.
+and register value matched the reference model and no check failed, and a watchdog ends a run that hangs. In every
+run ``csr_rdata`` must be 0 while ``csr_ack`` is low, checked at each change of either output, so that a reset
+inside a ``reg_clk`` cycle is seen. Their results are recorded in the run records, and none is claimed here.
 
 ================ ===================================================================================
 Run              Checks
@@ -873,10 +879,16 @@ ecc              injected single errors in data, check and parity bits, double e
                  partial update, clean write of a corrected word, counter clear, scrub of planted errors
 scrub_hazard     scrub write-back against same-row full and partial updates swept across the scrub read,
                  and interval 1 under random traffic (``scrub_interval1_lookups_per_cycle``)
-resets_core      core reset from a random state, mid-traffic with a register read pending, and in each
-                 cycle of a register write and read
-resets_reg       register reset mid-traffic and in each cycle of a register write
+resets_core      core reset from a random state, mid-traffic with a register read pending, in each cycle of
+                 a register write and read, and at 10 points over the acknowledge cycle of a STATUS or
+                 SCRUB_INTERVAL read and the cycle before it
+resets_reg       register reset mid-traffic, in each cycle of a register write, and at the same 10 points of
+                 a read
 resets_both      both resets with random offsets, a write cut by them, and an access right after them
+hot_subbank      seven clients send direct lookups to one sub-bank and the eighth to every sub-bank, in every
+                 cycle for 4,000 cycles with the scrubber stopped. In eight rounds every sub-bank is the hot
+                 one and every client the eighth once. Every lookup is answered within 209 cycles
+                 (``hot_subbank_latency_cycles``)
 ================ ===================================================================================
 
 The four-state check (``tb/lmt_xcheck_tb.sv``) simulates the tile in Icarus without initial values, applies
@@ -886,9 +898,9 @@ output unknown to show that the check fails. ``make -f tb/tb.mk bench`` runs eve
 xcheck`` the four-state check.
 
 The final revision's bench is the same testbench built with ``+define+LMT_FINAL`` (``make final-bench``). It
-keeps the nine runs above with the count flag clear, so that they check the final RTL with no lookup counted, and
-adds the ten runs below. The final revision's runs can be chained in one simulation by a comma-separated
-``+test`` list, so that the nineteen fit into twelve runs at sign-off.
+keeps the ten runs above with the count flag clear, so that they check the final RTL with no lookup counted, and
+adds the ten runs below. The final revision's runs and hot_subbank can be chained in one simulation by a
+comma-separated ``+test`` list, so that the twenty fit into twelve runs at sign-off.
 
 In these runs the model holds each counter as a range. A write that replaces the counter (a full mask, or a
 partial mask over all of bytes 12 to 14) starts an epoch, and a partial mask that leaves those bytes continues
@@ -1002,7 +1014,9 @@ a core reset dropped, lookups held for five cycles after each drain, and a count
 late. Six more repeat mutants that earlier versions of the bench let through: entry 1 that refuses a count in the
 cycle after one, the next head's count flag read also from a stale queue slot, an update pushed into its queue
 compared with the entries on a wrong row, an update that leaves the counts of entry 1, entries that never age,
-and an entry taken with the age of its last use.
+and an entry taken with the age of its last use. Two faults of files that both revisions share are planted as well,
+as in ``make bench-fails``: a pop that takes the client's lowest slot instead of its oldest, which hot_subbank
+rejects, and ``csr_rdata`` cleared one ``reg_clk`` edge after a reset, which resets_reg rejects.
 
 Two of the model's faults were planted in the RTL and not exposed by any traffic tried at the ports: the
 round-robin pointer that moves past a counted lookup without room, and the full-buffer drain ranked above the

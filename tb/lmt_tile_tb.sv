@@ -46,7 +46,18 @@ module lmt_tile_tb;
   localparam int  INJECT_ROWS        = 32;
   localparam int  INJECT_GAP         = 8;
   localparam int  INJECT_TAIL        = 96;
+  localparam int  HOT_SUBBANK_CYCLES = 4000;
+  localparam int  HOT_SUBBANK_ROUNDS = 8;
+  localparam int  READ_CUT_STEPS     = 5;
   localparam int  MAX_ERRORS         = 20;
+
+  // Latency bound of hot_subbank. A lookup of the spread client to the hot
+  // sub-bank finds at most 9 of its own ahead (skid 1, window 4, queue 4),
+  // and each of the 10 grants comes after at most 7 to other clients. Its
+  // response then waits behind at most 7 older ones of its client in the 8
+  // slots, and each pop comes after at most 7 of the client from other
+  // sub-banks and 7 of the sub-bank to other clients: 9 + 10 x 8 + 8 x 15.
+  localparam int  HOT_SUBBANK_BOUND  = 209;
 
 `ifdef LMT_FINAL
   localparam bit  FINAL_REVISION     = 1'b1;
@@ -258,6 +269,9 @@ module lmt_tile_tb;
   longint       planned_accept [CLIENTS];
   int           late_probes;
   int           timed_probes;
+  int           latency_bound;
+  string        latency_context;
+  int           worst_latency [CLIENTS];
 
   // Set while a cut INJECT write may or may not have taken effect. The model
   // then writes clean words, and a lookup may also return one with a single
@@ -283,7 +297,10 @@ module lmt_tile_tb;
         outstanding[c][t].valid = 1'b0;
       client_accepts[c] = 0;
       planned_accept[c] = 0;
+      worst_latency[c]  = 0;
     end
+    latency_bound       = 0;
+    latency_context     = "";
     late_probes         = 0;
     timed_probes        = 0;
     inject_untracked    = 1'b0;
@@ -389,6 +406,11 @@ module lmt_tile_tb;
     pending_lookups--;
     answered_lookups++;
     last_latency = int'(cycle - request.accepted - 1);
+    if (last_latency > worst_latency[c])
+      worst_latency[c] = last_latency;
+    if (latency_bound != 0 && last_latency > latency_bound)
+      fail($sformatf("%s: client %0d tag %0d index %03h accepted at %0d answered after %0d cycles, bound %0d",
+                     latency_context, c, tag, request.index, request.accepted, last_latency, latency_bound));
     if (request.op >= 3'd5) begin
       if (seen != {STATUS_RESERVED, 120'h0})
         fail($sformatf("client %0d tag %0d reserved opcode %0d: status %02h entry %030h, expected status 04 and zero entry",
@@ -432,7 +454,8 @@ module lmt_tile_tb;
     GEN_WINDOW,
     GEN_LIST,
     GEN_TARGETS,
-    GEN_CLIENTS
+    GEN_CLIENTS,
+    GEN_SPREAD
   } gen_mode_t;
 
   // A lookup target of GEN_TARGETS, hashed or direct
@@ -534,6 +557,10 @@ module lmt_tile_tb;
       end
       GEN_PERMUTATION: key[2:0] = 3'((c + gen_shift) % SUBBANKS);
       GEN_HOTSPOT:     key[2:0] = 3'(gen_subbank);
+      GEN_SPREAD: begin
+        if (c != gen_client)
+          key[2:0] = 3'(gen_subbank);
+      end
       GEN_SPLIT: begin
         key[2:0] = 3'(gen_subbank);
         if (c == gen_client && ($urandom_range(1, SPLIT_SHARE) != 1 || unanswered(c, gen_subbank) >= SPLIT_SHARED_LIMIT))
@@ -952,6 +979,17 @@ module lmt_tile_tb;
     csr_req_cut = !reg_rst_n && !csr_hold_in_reset;
 
   assign csr_req = csr_req_raised && !csr_req_cut;
+
+  // A reset can end the acknowledge inside a reg_clk cycle, so read data
+  // left behind is looked for at every change of the two outputs rather than
+  // at the clock edges.
+  logic csr_rdata_stray;
+
+  assign csr_rdata_stray = !csr_ack && csr_rdata != 32'h0;
+
+  always @(posedge csr_rdata_stray)
+    if (bench_armed)
+      fail($sformatf("csr_rdata %08h while csr_ack is low (rst_n %b, reg_rst_n %b)", csr_rdata, rst_n, reg_rst_n));
 
   // ==========================================================================
   // Sequences
@@ -2290,6 +2328,92 @@ module lmt_tile_tb;
     endtask
 
     // ========================================================================
+    // Register read cut by a reset
+    // ========================================================================
+
+    // Reads of STATUS and SCRUB_INTERVAL, each cut by one reset that falls at
+    // READ_CUT_STEPS points of the reg_clk cycle before the acknowledge and
+    // as many of the acknowledge cycle. Both clocks are fixed in the bench,
+    // so a read started at the same phase has its acknowledge at the edge
+    // measured on an uncut read. A read cut by the core reset is held and
+    // completes after it with the reset value, and one cut by the register
+    // reset is dropped by the requester and never acknowledged.
+    static task automatic read_cut_sweep(bit core);
+      logic [15:0] addresses [2];
+      logic [31:0] data;
+      logic [31:0] expected;
+      string       name;
+      string       reset;
+      real         offset;
+      longint      acks;
+      int          ticket;
+      int          edges;
+      int          completed;
+      bit          done;
+      addresses = '{ADDR_STATUS, ADDR_SCRUB_INTERVAL};
+      reset     = core ? "core reset" : "register-port reset";
+      foreach (addresses[a]) begin
+        name = (addresses[a] == ADDR_STATUS) ? "STATUS" : "SCRUB_INTERVAL";
+
+        // acknowledge edge of an uncut read
+        ticket = csr_issue(1'b0, addresses[a], '0);
+        do
+          @(negedge reg_clk);
+        while (!csr_req);
+        edges = 0;
+        do begin
+          @(negedge reg_clk);
+          edges++;
+        end while (!csr_ack);
+        csr_wait(ticket, data, done);
+
+        completed = 0;
+        for (int point = 0; point < 2 * READ_CUT_STEPS; point++) begin
+          if (core)
+            wait_ready();
+          acks   = csr_acks;
+          ticket = csr_issue(1'b0, addresses[a], '0);
+          do
+            @(negedge reg_clk);
+          while (!csr_req);
+          repeat (edges - 2)
+            @(negedge reg_clk);
+          @(posedge reg_clk);
+          offset = REG_PERIOD * (real'(point) + 0.5) / real'(READ_CUT_STEPS);
+          #(offset);
+          if (core) begin
+            core_reset_assert();
+            #(clk_period * RESET_CYCLES);
+            core_reset_release();
+          end else begin
+            reg_reset_now(REG_RESET_CYCLES);
+          end
+
+          // outcome of the cut read
+          csr_wait(ticket, data, done);
+          expected = regs.read(addresses[a]);
+          if (done)
+            completed++;
+          if (core && (!done || data != expected))
+            fail($sformatf("%s read cut by a core reset %.1f ns after edge %0d of its transfer: completed %0b with %08h, expected %08h after the reset",
+                           name, offset, edges - 2, done, data, expected));
+          if (!core && done)
+            fail($sformatf("%s read cut by a register-port reset %.1f ns after edge %0d of its transfer was acknowledged",
+                           name, offset, edges - 2));
+          if (csr_acks - acks != longint'(core))
+            fail($sformatf("%0d acknowledges for a %s read cut by a %s %.1f ns after edge %0d of its transfer, expected %0d",
+                           csr_acks - acks, name, reset, offset, edges - 2, core));
+          if (!core)
+            csr_check(addresses[a], expected, $sformatf("%s after a read cut by a register-port reset", name));
+        end
+        $display("%s read cut by a %s at %0d points around its acknowledge at edge %0d: %0d completed after the reset",
+                 name, reset, 2 * READ_CUT_STEPS, edges - 1, completed);
+      end
+      if (core)
+        wait_ready();
+    endtask
+
+    // ========================================================================
     // Test: core reset alone
     // ========================================================================
 
@@ -2352,6 +2476,10 @@ module lmt_tile_tb;
       end
       wait_ready();
       check_registers("after the core reset sweep");
+
+      // around the acknowledge of a read
+      read_cut_sweep(1'b1);
+      check_registers("after reads cut by a core reset");
       drain();
     endtask
 
@@ -2588,6 +2716,10 @@ module lmt_tile_tb;
         check_seeds("after the writes that follow a register-port reset");
       end
       check_registers("after the register-port reset sweep");
+
+      // around the acknowledge of a read
+      read_cut_sweep(1'b0);
+      check_registers("after reads cut by a register-port reset");
       drain();
     endtask
 
@@ -2663,6 +2795,52 @@ module lmt_tile_tb;
       drain();
     endtask
 
+    // ========================================================================
+    // Test: hot sub-bank
+    // ========================================================================
+
+    // Seven clients send direct lookups to the hot sub-bank in every cycle,
+    // and the spread client to every sub-bank, so that its responses share
+    // the hot sub-bank's output buffer with those of the seven. Each round
+    // has its own hot sub-bank and spread client.
+    static task automatic test_hot_subbank();
+      int worst;
+      int spread;
+      int others;
+      watchdog_cycles = HOT_SUBBANK_ROUNDS * (HOT_SUBBANK_CYCLES + 1000) + 4000;
+      start_up(1'b1);
+      worst = 0;
+      for (int round = 0; round < HOT_SUBBANK_ROUNDS; round++) begin
+        gen_subbank     = (4 + 3 * round) % SUBBANKS;
+        gen_client      = (6 + 5 * round) % CLIENTS;
+        latency_bound   = HOT_SUBBANK_BOUND;
+        latency_context = $sformatf("hot sub-bank %0d and client %0d on every sub-bank", gen_subbank, gen_client);
+        for (int c = 0; c < CLIENTS; c++)
+          worst_latency[c] = 0;
+        gen_rate    = 100;
+        gen_clients = 8'hFF;
+        gen_mode    = GEN_SPREAD;
+        wait_cycles(HOT_SUBBANK_CYCLES);
+        gen_mode = GEN_IDLE;
+        wait_lookups();
+
+        // worst latencies of the round
+        spread = worst_latency[gen_client];
+        others = 0;
+        for (int c = 0; c < CLIENTS; c++)
+          if (c != gen_client && worst_latency[c] > others)
+            others = worst_latency[c];
+        if (spread > worst)
+          worst = spread;
+        if (others > worst)
+          worst = others;
+        $display("%s: worst latency %0d cycles for client %0d, %0d for the others",
+                 latency_context, spread, gen_client, others);
+      end
+      latency_bound = 0;
+      $display("FIGURE hot_subbank_latency_cycles %0d", worst);
+      drain();
+    endtask
 
     // ========================================================================
     // Run selection
@@ -2679,6 +2857,7 @@ module lmt_tile_tb;
         "resets_core":  sequences::test_resets_core();
         "resets_reg":   sequences::test_resets_reg();
         "resets_both":  sequences::test_resets_both();
+        "hot_subbank":  sequences::test_hot_subbank();
 `ifdef LMT_FINAL
         "count_update":        sequences::test_count_update();
         "count_full":          sequences::test_count_full();
@@ -4166,8 +4345,9 @@ module lmt_tile_tb;
 `ifdef LMT_FINAL
     sequences::split_tests(test, names);
     foreach (names[k]) begin
-      if (names.size() > 1 && !(names[k] == "workload_counted" || names[k].substr(0, 5) == "count_"))
-        fail($sformatf("run %s cannot be chained, only the final revision's runs can", names[k]));
+      if (names.size() > 1 && !(names[k] == "workload_counted" || names[k] == "hot_subbank" ||
+                                names[k].substr(0, 5) == "count_"))
+        fail($sformatf("run %s cannot be chained, only hot_subbank and the final revision's runs can", names[k]));
       else begin
         if (k > 0)
           sequences::next_run();

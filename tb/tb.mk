@@ -5,7 +5,8 @@
 TB_BUILD   := build/tb
 TB_JOBS    := 4
 TB_PERIOD  := 1.0
-TB_TESTS   := workload permutation updates registers ecc scrub_hazard resets_core resets_reg resets_both
+TB_TESTS   := workload permutation updates registers ecc scrub_hazard resets_core resets_reg resets_both \
+              hot_subbank
 
 # runs of the final revision only, built with +define+LMT_FINAL
 TB_FINAL_TESTS := count_update count_full count_hot count_mixed count_saturate count_scrub \
@@ -82,6 +83,9 @@ bench-fails: $(TB_CELLS) $(TB_BENCH) tb/tb.mk
 	$(call bench_case,bench_csr_held_request,resets_reg,INJECT write held high through a register-port reset [0-9]* cycles after csr_req rose$(comma) acknowledged: 2 table writes)
 	$(call bench_case,bench_clear_held,registers,counter clear under traffic: [A-Z_]* reads)
 	$(call bench_case,bench_events_late,registers,counter clear under traffic: [A-Z_]* reads)
+	$(call bench_case,bench_output_buffer_lowest_slot,hot_subbank,hot sub-bank [0-7] and client [0-7] on every sub-bank: client [0-7] tag [0-9]* index [0-9a-f]* accepted at [0-9]* answered after [0-9]* cycles$(comma) bound)
+	$(call bench_case,bench_csr_rdata_reset,resets_reg,csr_rdata [0-9a-f]* while csr_ack is low (rst_n 1$(comma) reg_rst_n 0))
+	$(call bench_case,bench_csr_rdata_reset,resets_core,csr_rdata [0-9a-f]* while csr_ack is low (rst_n 0$(comma) reg_rst_n 1))
 
 # ============================================================================
 # Final-revision bench against planted RTL faults
@@ -117,7 +121,9 @@ endef
 
 # Each fault must make its run fail on the check written for it.
 # final_bench_selftest has no patch: +count_selftest breaks the rule by
-# which count_mixed keeps every counter exact.
+# which count_mixed keeps every counter exact. The output buffer and the
+# register port are the same in both revisions, so their base faults are
+# planted in the final copy too.
 final-bench-fails: $(TB_CELLS) $(TB_BENCH) tb/tb.mk
 	$(call final_bench_case,final_bench_room_unchecked,count_hot,count_hot$(comma) eight clients on one row: index)
 	$(call final_bench_case,final_bench_room_unchecked,count_full,count_full$(comma) counted lookups around a scrub read with one free entry: index)
@@ -151,6 +157,8 @@ final-bench-fails: $(TB_CELLS) $(TB_BENCH) tb/tb.mk
 	$(call final_bench_case,final_bench_update_skips_entry1,count_update,count_update$(comma) counts held under lookups$(comma) then a write over the counter: index)
 	$(call final_bench_case,final_bench_push_row_bit3,count_update,count_update$(comma) updates that keep the counter around a drain: index)
 	$(call final_bench_case,final_bench_full_never_drains,count_hot,count_hot: index [0-9a-f]* counter [0-9a-f]* in a lookup accepted [0-9]* cycles after the response of the counted lookup that filled the buffer)
+	$(call final_bench_case,bench_output_buffer_lowest_slot,hot_subbank,hot sub-bank [0-7] and client [0-7] on every sub-bank: client [0-7] tag [0-9]* index [0-9a-f]* accepted at [0-9]* answered after [0-9]* cycles$(comma) bound)
+	$(call final_bench_case,bench_csr_rdata_reset,resets_reg,csr_rdata [0-9a-f]* while csr_ack is low (rst_n 1$(comma) reg_rst_n 0))
 
 # ============================================================================
 # Four-state check (Icarus)

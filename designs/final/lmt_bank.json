@@ -74,7 +74,7 @@
       "+test=resets_reg",
       "+test=resets_both",
       "+test=count_hot,count_update,count_full,count_scrub",
-      "+test=count_mixed,count_saturate,count_uncorrectable",
+      "+test=hot_subbank,count_mixed,count_saturate,count_uncorrectable",
       "+test=count_reserved,count_reset,workload_counted"
     ],
     "defines": [
