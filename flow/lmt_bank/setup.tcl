@@ -76,3 +76,16 @@ set route_repair_tns_pct  100
 # ----------------------------------------------------------------------------
 
 set eco_rounds            0
+
+# ----------------------------------------------------------------------------
+# Threshold-voltage swaps on the routed database
+# ----------------------------------------------------------------------------
+
+# The route stage's last repair can leave an input path a few picoseconds
+# short (sign-off setup -3.5 ps on req_sub[7] through two hold buffers, and
+# hold -1.8 ps on scan_in[2], with the oldest-first output buffer). Swaps
+# mend such paths and keep every wire, so the extraction stays valid.
+set swap_setup_margin_ps  10
+set swap_hold_margin_ps   5
+set swap_slvt_share       0.20
+set swap_passes           3
