@@ -12,9 +12,14 @@ read_views {SS FF}
 read_db $build_dir/5_route.odb
 set block [ord::get_db_block]
 
-# A level without repair rounds passes its routed database on unchanged.
+# A level without repair rounds passes its routed database on unchanged,
+# with an extraction for the swap stage. The database is written first,
+# because the extraction drops the router's patches.
 if {$eco_rounds == 0} {
   write_db $build_dir/5_eco.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $build_dir/5_eco.spef
   exit
 }
 

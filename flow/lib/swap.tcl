@@ -20,17 +20,8 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 set_estimates
-
-# A level without repair rounds has no extraction of its routed wires yet.
-set spef $build_dir/5_eco.spef
-if {$eco_rounds == 0} {
-  set spef $build_dir/5_swap_before.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $spef
-}
 foreach corner {SS FF} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $build_dir/5_eco.spef
 }
 report_stage 5_swap_before
 
