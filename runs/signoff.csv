@@ -1,4 +1,5 @@
 name,figure,value
+lmt_bank,bench_hot_subbank_latency_cycles,114
 lmt_bank,bench_hotspot_lookups_per_cycle,1
 lmt_bank,bench_lookup_latency_cycles,9
 lmt_bank,bench_lookups_per_cycle,6.95
@@ -6,18 +7,18 @@ lmt_bank,bench_permutation_lookups_per_cycle,8
 lmt_bank,bench_scrub_interval1_lookups_per_cycle,6.93
 lmt_bank,bench_update_beats_per_cycle,0.88
 lmt_bank,bench_visibility_bound_cycles,5
-lmt_bank,cell_area_um2,4292.94
+lmt_bank,cell_area_um2,4402.59
 lmt_bank,core_area_um2,14093
 lmt_bank,die_area_um2,14219.3
 lmt_bank,excepted_endpoints,0
 lmt_bank,exceptions,1
-lmt_bank,hold_slack_ns,0.007648
+lmt_bank,hold_slack_ns,0.002035
 lmt_bank,period_ns,1
-lmt_bank,power_mw,29.1315
-lmt_bank,setup_slack_ns,0.002305
-lmt_bank,synth_cells,18515
-lmt_bank,timed_endpoints,30175
-lmt_bank,wire_length_um,171131
+lmt_bank,power_mw,29.3169
+lmt_bank,setup_slack_ns,0.011526
+lmt_bank,synth_cells,19154
+lmt_bank,timed_endpoints,30455
+lmt_bank,wire_length_um,174923
 lmt_bank_final,bench_counted_lookup_latency_cycles,9
 lmt_bank_final,bench_counted_lookups_per_cycle,5.99
 lmt_bank_final,bench_hotspot_lookups_per_cycle,1
@@ -39,6 +40,7 @@ lmt_bank_final,setup_slack_ns,0.016288
 lmt_bank_final,synth_cells,20999
 lmt_bank_final,timed_endpoints,31475
 lmt_bank_final,wire_length_um,190153
+lmt_client,bench_hot_subbank_latency_cycles,114
 lmt_client,bench_hotspot_lookups_per_cycle,1
 lmt_client,bench_lookup_latency_cycles,9
 lmt_client,bench_lookups_per_cycle,6.95
@@ -53,7 +55,7 @@ lmt_client,excepted_endpoints,0
 lmt_client,exceptions,1
 lmt_client,hold_slack_ns,0.006054
 lmt_client,period_ns,1
-lmt_client,power_mw,10.0001
+lmt_client,power_mw,9.99857
 lmt_client,setup_slack_ns,0.019256
 lmt_client,synth_cells,14880
 lmt_client,timed_endpoints,22613
@@ -79,6 +81,7 @@ lmt_client_final,setup_slack_ns,0.019256
 lmt_client_final,synth_cells,14880
 lmt_client_final,timed_endpoints,22613
 lmt_client_final,wire_length_um,97708.5
+lmt_tile,bench_hot_subbank_latency_cycles,114
 lmt_tile,bench_hotspot_lookups_per_cycle,1
 lmt_tile,bench_lookup_latency_cycles,9
 lmt_tile,bench_lookups_per_cycle,6.95
