@@ -90,8 +90,9 @@ proc cell_counts {} {
 proc path_cells {path_end} {
   set cells {}
   foreach pin [[$path_end path] pins] {
+    # A port gives the cells on its net, or none.
     set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq ""} continue
+    if {[llength $cell] != 1} continue
     set name [get_full_name $cell]
     if {$name in $cells || [flavour_of [get_property $cell ref_name]] eq ""} continue
     set clock 0
