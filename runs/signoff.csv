@@ -21,6 +21,7 @@ lmt_bank,timed_endpoints,30455
 lmt_bank,wire_length_um,174923
 lmt_bank_final,bench_counted_lookup_latency_cycles,9
 lmt_bank_final,bench_counted_lookups_per_cycle,5.99
+lmt_bank_final,bench_hot_subbank_latency_cycles,107
 lmt_bank_final,bench_hotspot_lookups_per_cycle,1
 lmt_bank_final,bench_lookup_latency_cycles,9
 lmt_bank_final,bench_lookups_per_cycle,6.93
@@ -28,18 +29,18 @@ lmt_bank_final,bench_permutation_lookups_per_cycle,8
 lmt_bank_final,bench_scrub_interval1_lookups_per_cycle,7
 lmt_bank_final,bench_update_beats_per_cycle,0.85
 lmt_bank_final,bench_visibility_bound_cycles,5
-lmt_bank_final,cell_area_um2,4721.51
+lmt_bank_final,cell_area_um2,4752.98
 lmt_bank_final,core_area_um2,14093
 lmt_bank_final,die_area_um2,14219.3
 lmt_bank_final,excepted_endpoints,0
 lmt_bank_final,exceptions,1
-lmt_bank_final,hold_slack_ns,0.008594
+lmt_bank_final,hold_slack_ns,0.001516
 lmt_bank_final,period_ns,1
-lmt_bank_final,power_mw,29.7949
-lmt_bank_final,setup_slack_ns,0.016288
-lmt_bank_final,synth_cells,20999
-lmt_bank_final,timed_endpoints,31475
-lmt_bank_final,wire_length_um,190153
+lmt_bank_final,power_mw,29.815
+lmt_bank_final,setup_slack_ns,0.008515
+lmt_bank_final,synth_cells,21371
+lmt_bank_final,timed_endpoints,31755
+lmt_bank_final,wire_length_um,190022
 lmt_client,bench_hot_subbank_latency_cycles,114
 lmt_client,bench_hotspot_lookups_per_cycle,1
 lmt_client,bench_lookup_latency_cycles,9
@@ -62,6 +63,7 @@ lmt_client,timed_endpoints,22613
 lmt_client,wire_length_um,97708.5
 lmt_client_final,bench_counted_lookup_latency_cycles,9
 lmt_client_final,bench_counted_lookups_per_cycle,5.99
+lmt_client_final,bench_hot_subbank_latency_cycles,107
 lmt_client_final,bench_hotspot_lookups_per_cycle,1
 lmt_client_final,bench_lookup_latency_cycles,9
 lmt_client_final,bench_lookups_per_cycle,6.93
@@ -76,7 +78,7 @@ lmt_client_final,excepted_endpoints,0
 lmt_client_final,exceptions,1
 lmt_client_final,hold_slack_ns,0.006054
 lmt_client_final,period_ns,1
-lmt_client_final,power_mw,9.93272
+lmt_client_final,power_mw,9.93151
 lmt_client_final,setup_slack_ns,0.019256
 lmt_client_final,synth_cells,14880
 lmt_client_final,timed_endpoints,22613
