@@ -391,13 +391,13 @@ uncorrectable one.
 -------------
 
 The register port runs on ``reg_clk``. A transfer starts at a rising edge of ``reg_clk`` at which ``csr_req`` is
-high and the port is idle. ``csr_we``, ``csr_addr`` and ``csr_wdata`` must be held stable while ``csr_req`` is high,
-until the acknowledge. The tile raises ``csr_ack`` for exactly one ``reg_clk`` cycle. For a read, ``csr_rdata``
-holds the register value in that cycle. ``csr_rdata`` is 0 in every other cycle and for writes. A reset asserted
-during that cycle ends ``csr_ack``, and ``csr_rdata``, at once, and the transfer does not complete. The transfer
-completes at the edge at which ``csr_req`` and ``csr_ack`` are both high. The requester drops ``csr_req`` after
-that edge, or keeps it high with the fields of the next transfer, which then starts as soon as the port is idle
-again.
+high and the port is idle. ``csr_we``, ``csr_addr`` and ``csr_wdata`` must be held stable while ``csr_req`` is
+high, until the acknowledge. The tile raises ``csr_ack`` for exactly one ``reg_clk`` cycle. For a read,
+``csr_rdata`` holds the register value in that cycle. ``csr_rdata`` is 0 in every other cycle and for writes. A
+reset asserted during that cycle ends ``csr_ack``, and ``csr_rdata``, at once, and the transfer does not complete.
+The transfer completes at the edge at which ``csr_req`` and ``csr_ack`` are both high. The requester drops
+``csr_req`` after that edge, or keeps it high with the fields of the next transfer, which then starts as soon as
+the port is idle again.
 
 The request crosses into the core domain, where every register lives, by a four-phase level handshake through
 two-flop synchronizers, and the acknowledge returns the same way. ``csr_ack`` rises 3 or 4 ``reg_clk`` cycles
@@ -442,8 +442,9 @@ the pause of section 3.6 includes the events of every drain (derived, to be meas
 CORRECTED_COUNT and UNCORRECTABLE_COUNT add every event of their kind, up to eight in one cycle, and saturate at
 0xFFFF. The event of a read reaches the counters and LAST_UNCORRECTABLE a fixed number of cycles after the read.
 For a lookup answered in 9 cycles this is the second ``clk`` cycle after its response is presented. For a lookup
-whose response waits after its read, it is earlier. A register read samples them no earlier than 8 ``clk`` cycles after its ``csr_req``
-rises. A register read whose ``csr_req`` rises after a lookup's response therefore includes that lookup's event.
+whose response waits after its read, it is earlier. A register read samples them no earlier than 8 ``clk`` cycles
+after its ``csr_req`` rises. A register read whose ``csr_req`` rises after a lookup's response therefore includes
+that lookup's event.
 
 A write of 1 to CONTROL bit 0 sets both counters to 0. The clear takes effect in the core domain no earlier than 8
 ``clk`` cycles after its ``csr_req`` rises and before its acknowledge, and events that reach the counters in that
@@ -469,8 +470,9 @@ At the start of each interval one scrub read becomes due. It takes the first cyc
 other request. If the interval ends before it was granted, it becomes overdue and takes priority over updates and
 lookups until granted. Due reads do not accumulate, so at most one is pending per sub-bank. An interval of 0 stops
 the scrubber and drops a pending read. The row pointer keeps its place, and the walk continues from it when a
-nonzero interval is written, and a new interval starts then, with its read due at once. The smallest nonzero interval limits the scrubber to one read and one write slot in
-64 cycles, so no interval stops the lookups or the updates.
+nonzero interval is written, and a new interval starts then, with its read due at once. The smallest nonzero
+interval limits the scrubber to one read and one write slot in 64 cycles, so no interval stops the lookups or the
+updates.
 
 A scrub read that finds a single-bit error writes the corrected word back to the row. The write-back is cancelled,
 never delayed, when an update to the same row is waiting in the sub-bank's update queue, because that update

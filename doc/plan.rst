@@ -92,9 +92,9 @@ and the next beat can leave at U + 5. The update loop is therefore 5 cycles, and
 beats in 5 cycles. Beats to different sub-banks use different credits, so the stream runs at one beat per cycle
 when its beats spread over the sub-banks. The 2 beats in 5 cycles are for one sub-bank alone. Partial beats
 alternating over two sub-banks run at 8 in 11 cycles. Above the specified load, the rate over fewer than eight
-sub-banks is free. The specified load of one update in 16 cycles needs a small part of that.
-An update whose mask is partial also holds its sub-bank's row for the 4 cycles of its read-modify-write, which only
-delays a following update to the same row.
+sub-banks is free. The specified load of one update in 16 cycles needs a small part of that. An update whose mask
+is partial also holds its sub-bank's row for the 4 cycles of its read-modify-write, which only delays a following
+update to the same row.
 
 4.2 Buffers
 -----------
@@ -117,15 +117,15 @@ in-flight table          3        one entry per cycle between a read and its wri
 ======================== ======== =================================================================================
 
 The output buffer counts a slot as taken from the lookup's grant, not from the write of its response two cycles
-later, and a lookup is granted only while a slot is free by that count. A response therefore never finds the
-buffer full. A pop takes the named client's oldest response, by an age order among the eight slots like the
-issue window's. The responses of one client from one sub-bank therefore leave in the order of their writes, and a
+later, and a lookup is granted only while a slot is free by that count. A response therefore never finds the buffer
+full. A pop takes the named client's oldest response, by an age order among the eight slots like the issue
+window's. The responses of one client from one sub-bank therefore leave in the order of their writes, and a
 buffered response leaves after at most 7 pops of its client from that sub-bank. With seven clients on one sub-bank
 and an eighth on every sub-bank, the eighth's lookup finds at most 9 of its own ahead (skid buffer 1, window 4,
 queue 4), and each of the 10 grants follows at most 7 to other clients. Its response waits behind at most 7 older
-ones, and each pop follows at most 7 of the client from other sub-banks and 7 of the sub-bank to other clients.
-The latency is therefore at most 9 + 10 x 8 + 8 x 15 = 209 cycles, an estimate that takes a grant in every cycle
-of the sub-bank.
+ones, and each pop follows at most 7 of the client from other sub-banks and 7 of the sub-bank to other clients. The
+latency is therefore at most 9 + 10 x 8 + 8 x 15 = 209 cycles, an estimate that takes a grant in every cycle of the
+sub-bank.
 
 4.3 Sub-bank Arbitration
 ------------------------
@@ -707,13 +707,13 @@ both         ``shift``     10 ns      ``scan_en`` = 1
 
 Hold is also checked at the FF corner. The register port's signals cross between the clocks only through the
 four-phase level handshake. The request level goes through an ``lmt_sync`` into ``clk`` and the acknowledge level
-through another into ``reg_clk``. The held write, address and data registers on ``reg_clk`` are captured on
-``clk`` only after the synchronized request is seen, and the read data on ``clk`` is captured on ``reg_clk`` only
-after the synchronized acknowledge, so both buses are stable for at least two cycles of the capturing clock. Every
-path between the two clocks is therefore bounded at 1,000 ps (one core cycle), except ``scan_en`` into the
-register clock's scan flip-flops, bounded at 2,000 ps from its reference arrival, and not checked for hold. The
-asynchronous reset inputs are bounded at 1,000 ps to their synchronizers. Both exceptions carry their reasons in
-the top's constraints.
+through another into ``reg_clk``. The held write, address and data registers on ``reg_clk`` are captured on ``clk``
+only after the synchronized request is seen, and the read data on ``clk`` is captured on ``reg_clk`` only after the
+synchronized acknowledge, so both buses are stable for at least two cycles of the capturing clock. Every path
+between the two clocks is therefore bounded at 1,000 ps (one core cycle), except ``scan_en`` into the register
+clock's scan flip-flops, bounded at 2,000 ps from its reference arrival, and not checked for hold. The asynchronous
+reset inputs are bounded at 1,000 ps to their synchronizers. Both exceptions carry their reasons in the top's
+constraints.
 
 9.2 Clock Gating and Scan
 -------------------------

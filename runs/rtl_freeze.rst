@@ -24,7 +24,7 @@ the bank edge                  AND of flags from both sub-banks
 The pop's input budget at the bank moved from 300 to 250 ps, a constraint and not an RTL change, because the
 allocator's pop register in the top band is at most about 150 um from any bank.
 
-Four changes followed the freeze, each for the reason given in the table below.
+Six changes followed the freeze, each for the reason given in the table below.
 
 ============================== ============================================= ====================================
 Change                         Reason                                        Effect at the ports
@@ -44,6 +44,16 @@ second time, halfway along     pass, from ``err_uncorrectable_q[6]`` under   tak
 the band (``lmt_tile``)        ``u_bank3`` to                                after its response (interface 6.3)
                                ``u_regs.u_file.uncorrectable_index``, still
                                about 480 um in one cycle
+output buffer pops the         failing test at the ports: with seven clients a response of one client from one
+client's oldest response, by   on one sub-bank and one on all, a response     sub-bank leaves in write order, and
+an age order among its eight   sat 1,447 cycles in slot 5 while newer ones   every lookup of hot_subbank is
+slots (``lmt_output_buffer``,  of its client left from lower slots, against   answered within 114 cycles (209
+both revisions)                interface 8 and 3.4                            allowed)
+``csr_rdata`` gated by         failing test at the ports: a reset falling    ``csr_rdata`` is 0 whenever
+``csr_ack`` (``lmt_csr_port``) just before or inside the acknowledge cycle   ``csr_ack`` is low (interface 6.1)
+                               cut ``csr_ack`` at once but left
+                               ``csr_rdata`` at the read value until the
+                               next ``reg_clk`` edge
 ============================== ============================================= ====================================
 
 After the second stage the bench ran all 9 tests to BENCH PASS with the figures of the freeze, and the four-state

@@ -121,6 +121,16 @@ tile fin sign-off    51b6155      +10.1    0         +2.1     0          0     4
 tile fin flat        51b6155      +10.1    0         +2.1                                 eleventh_pass
 tile     fix         51b6155 ~                                           3                eleventh_pass
 tile     fix         51b6155 ~~                                          4                eleventh_pass
+bank     synthesis   ee0aa4a                                                   8,652      twelfth_pass
+bank     routed      ee0aa4a      -4.8     -4.8      -1.3     0          0     4,403      twelfth_pass
+bank     sign-off    ee0aa4a      -3.5     -3.5      -1.8     0          0     4,403      twelfth_pass
+bank     sign-off    bcbe339 ~                                0          7,420 4,403      twelfth_pass
+bank     sign-off    da0d7f0      +11.5    0         +2.0     0          0     4,403      twelfth_pass
+client   sign-off    bcbe339      +19.3    0         +6.1     0          0     3,184      twelfth_pass
+bank fin sign-off    263e167      +8.5     0         +1.5     0          0     4,753      twelfth_pass
+tile     placement   bcbe339      +50.5    0         +29.0                     3,943      twelfth_pass
+tile     change ord  da0d7f0      -32.8    -213.7    +2.3     0          0     n/a        twelfth_pass
+tile     fix         2a1a8af                                                 7                twelfth_pass
 ======== =========== ============ ======== ========= ======== ========== ===== ========== =====================
 
 The bank row of 126b03c is the placement that ``make ci`` ran on a clean clone of that commit, whose bank RTL,
@@ -169,6 +179,11 @@ clean clone of that commit, each level's sign-off and flat timing of both revisi
 repeatable build of its change order (29,643 cells). ``51b6155 ~`` and ``~~`` are the fix
 stage with a tap for ``u_bank2``'s ``scan_en`` from 51.2 um, at the keep-out's edge (stopped in its sixth pass) and
 clear of it (six passes); the DRC column gives the markers left on routed nets. Their code is not committed.
+
+The rows of the twelfth pass (``runs/twelfth_pass.rst``) follow the mend of the output buffer and the register
+port in ee0aa4a. ``bcbe339 ~`` is the bank's first swap stage, which extracted its route before writing its
+database and so lost the router's patches: its DRC column gives the minimum-area errors on M2 alone, and sign-off
+also failed LVS, while its timing passed. The bank rows of ee0aa4a are its first route, before the swap stage. The tile's fix row of 2a1a8af gives the markers left after the sixth pass of its route.
 
 The commit named is the one whose RTL, constraints and flow the run used. The placement runs of d4ac161 ran on the
 flow scripts of that commit before a renamed variable and reworded comments, which change no command.
