@@ -135,7 +135,7 @@ change-order round, extracted   -32.8 ps     -214 ps      +2.3 ps      30,387
 
 The global route had no overflow (24.0% usage), and the detailed route ended with 0 violations. The worst paths
 after the round were the allocator's grant loop (``u_alloc.g_grant_pass1[6].u_arbiter.request[5]``, -32.8 ps) and
-``upd_tready`` (-11.2 ps), as in the seventh pass. The swap stage made 5 slew drivers and 71 other cells one
+``upd_tready`` (-11.2 ps), as in the seventh pass. The swap stage made 5 slew drivers and 36 other cells one
 flavour faster and found no cell to slow on the one hold endpoint under 5 ps.
 
 The fix stage buffered 5 nets over its slew bar (304 ps), made 51 cells faster on paths into partition inputs and
