@@ -147,3 +147,27 @@ markers, all in the end at one load pin of ``fixbuf_227428`` (``bus_data[296]``,
 each pass's blockages crowded the pin further. The stage failed, and with it every later step of the tile and the
 final tile. A held wire at an earlier marker is now released whatever its length (740f80f), and the fix stage was
 started again at 18:51.
+
+5. Benches, Coverage and Mutants
+================================
+
+Each level's sign-off, and for the tiles a run of ``--only lock,design,bench,coverage,mutants`` (the base tile's in
+CI of 740f80f, the final tile's with its own ``--out``), ran the bench, coverage and the mutant check on the mended
+RTL. The results are given below.
+
+================== ============ ====================== ======================= =================================
+Level              bench runs   coverage, lines and    mutants caught, all     survivors
+                                branches               and control
+================== ============ ====================== ======================= =================================
+``lmt_tile``       14 items     686 of 686, 219 of 219 30 of 30, 18 of 20      99 and 103, as at the freeze
+``lmt_bank``       13 items     304 of 304, 94 of 94   29 of 30, 19 of 20      3 and 104, as at the freeze
+``lmt_client``     13 items     112 of 112, 33 of 33   26 of 30, 20 of 20      proved equal, as at the freeze
+``lmt_tile_final`` 16 items     781 of 781, 266 of 266 30 of 30, 18 of 20      100 and 104, as in release 1.0
+``lmt_bank_final`` 15 items     399 of 399, 141 of 141 28 of 30, 20 of 20      4 and 24, as in release 1.0
+================== ============ ====================== ======================= =================================
+
+The draws name the same survivors as before the mend. Two mutants fell in the new blocking terms (the bank's mutant
+22 and the final bank's 31, a term stuck at 1), and both were caught by ``updates``. None fell in the age registers
+or the ``csr_rdata`` gate, which the bench's runs and the planted faults of section 1 check instead. ``make
+formal`` and ``make formal-fails`` ran in CI of 740f80f and gave every proof's expected verdict; the proofs do not
+cover the output buffer.
