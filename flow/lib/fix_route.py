@@ -172,18 +172,6 @@ def near_new_cell(x1, y1, x2, y2, layer):
     return any(x1 <= wx2 and x2 >= wx1 and y1 <= wy2 and y2 >= wy1 for wx1, wy1, wx2, wy2 in windows)
 
 
-# A held wire at an earlier marker is routed again whatever its length: in
-# the twelfth pass one load pin of a slew buffer's net kept its markers for
-# six passes against two held nets of 70 um beside it, as each pass's
-# blockages crowded the pin further.
-marked = [(name, x1 - margin, y1 - margin, x2 + margin, y2 + margin) for name, x1, y1, x2, y2 in blocked]
-
-
-def at_marker(x1, y1, x2, y2, layers):
-    return any(name in layers and x1 <= wx2 and x2 >= wx1 and y1 <= wy2 and y2 >= wy1
-               for name, wx1, wy1, wx2, wy2 in marked)
-
-
 released = []
 held = 0
 shapes = 0
@@ -198,7 +186,6 @@ for net in block.getNets():
         continue
     boxes = []
     near = False
-    marker = False
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -214,25 +201,18 @@ for net in block.getNets():
                 boxes.append((via, x, y))
                 near = near or near_new_cell(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(),
                                              via.getBottomLayer())
-                layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
-                if hasattr(via, "getCutLayer") and via.getCutLayer() is not None:
-                    layers.add(via.getCutLayer().getName())
-                marker = marker or at_marker(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), layers)
             else:
                 boxes.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
                 near = near or near_new_cell(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(),
                                              shape.getTechLayer())
-                marker = marker or at_marker(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(),
-                                             {shape.getTechLayer().getName()})
     for layer, x1, y1, x2, y2 in patches.get(name, []):
         tech_layer = db_tech.findLayer(layer)
         if tech_layer is None:
             fail(f"net {name}: patch on unknown layer {layer}")
         near = near or near_new_cell(x1, y1, x2, y2, tech_layer)
-        marker = marker or at_marker(x1, y1, x2, y2, {layer})
         boxes.append((tech_layer, x1, y1, x2, y2))
     short = wire.getLength() <= release_length_um * block.getDbUnitsPerMicron()
-    if ((near and short) or marker) and net.getSigType() != "CLOCK":
+    if near and short and net.getSigType() != "CLOCK":
         unmatched.discard(name)
         odb.dbWire_destroy(wire)
         released.append(name)
