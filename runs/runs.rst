@@ -130,7 +130,8 @@ client   sign-off    bcbe339      +19.3    0         +6.1     0          0     3
 bank fin sign-off    263e167      +8.5     0         +1.5     0          0     4,753      twelfth_pass
 tile     placement   bcbe339      +50.5    0         +29.0                     3,943      twelfth_pass
 tile     change ord  da0d7f0      -32.8    -213.7    +2.3     0          0     n/a        twelfth_pass
-tile     fix         2a1a8af                                                 7                twelfth_pass
+tile     fix         2a1a8af                                             7                twelfth_pass
+tile     fix         740f80f                                             224              twelfth_pass
 ======== =========== ============ ======== ========= ======== ========== ===== ========== =====================
 
 The bank row of 126b03c is the placement that ``make ci`` ran on a clean clone of that commit, whose bank RTL,
@@ -180,10 +181,12 @@ repeatable build of its change order (29,643 cells). ``51b6155 ~`` and ``~~`` ar
 stage with a tap for ``u_bank2``'s ``scan_en`` from 51.2 um, at the keep-out's edge (stopped in its sixth pass) and
 clear of it (six passes); the DRC column gives the markers left on routed nets. Their code is not committed.
 
-The rows of the twelfth pass (``runs/twelfth_pass.rst``) follow the mend of the output buffer and the register
-port in ee0aa4a. ``bcbe339 ~`` is the bank's first swap stage, which extracted its route before writing its
-database and so lost the router's patches: its DRC column gives the minimum-area errors on M2 alone, and sign-off
-also failed LVS, while its timing passed. The bank rows of ee0aa4a are its first route, before the swap stage. The tile's fix row of 2a1a8af gives the markers left after the sixth pass of its route.
+The rows of the twelfth pass (``runs/twelfth_pass.rst``) follow the mend of the output buffer and the register port
+in ee0aa4a. ``bcbe339 ~`` is the bank's first swap stage, which extracted its route before writing its database and
+so lost the router's patches: its DRC column gives the minimum-area errors on M2 alone, and sign-off also failed
+LVS, while its timing passed. The bank rows of ee0aa4a are its first route, before the swap stage. The tile's fix
+row of 2a1a8af gives the markers left after the sixth pass of its route, and the row of 740f80f those after the
+second pass of its rerun, which releases held wires at markers (stopped in its third pass and reverted).
 
 The commit named is the one whose RTL, constraints and flow the run used. The placement runs of d4ac161 ran on the
 flow scripts of that commit before a renamed variable and reworded comments, which change no command.

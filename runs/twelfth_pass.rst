@@ -145,8 +145,19 @@ markers, all in the end at one load pin of ``fixbuf_227428`` (``bus_data[296]``,
 (231.5, 38.2) um: a short on M4, then end-of-line, cut and metal spacings on M3 and V3 against ``net18184`` and
 ``net20804``. Both are held wires of about 70 um, which the release window's 25 um length limit kept held, while
 each pass's blockages crowded the pin further. The stage failed, and with it every later step of the tile and the
-final tile. A held wire at an earlier marker is now released whatever its length (740f80f), and the fix stage was
-started again at 18:51.
+final tile.
+
+A held wire at an earlier marker was then released whatever its length (740f80f), and the fix stage was started
+again at 18:51. Its first pass left the same 10 markers, its second pass routed 168 released nets, with 32
+violations left by the router and 224 markers on routed nets, and its third would have routed 1,979 nets. The run
+was stopped in that pass, and the change was reverted (7037411).
+
+The markers that stood to the end all lay on the net of one slew buffer, whose 8 loads read 314.3 ps, under the
+specification's 320 ps and over the stage's bar of 304 ps. A net under the bar keeps its wires, so its sign-off
+slew is the round's extraction. A scratch run of the fix stage with the bar at 1.5% of the limit (315.2 ps), on a
+copy of the swap database and not committed, buffered only the 2 nets at 319.9 and 319.0 ps. Its first pass left
+10 corner-spacing markers, as the first pass of every earlier fix run did, and the session ended before its later
+passes were judged.
 
 5. Benches, Coverage and Mutants
 ================================
