@@ -5,9 +5,12 @@
 # Slew: the specification's limit at the slow corner, and the bar under it
 # above which a net's routed pins get a buffer. A net that stays under the
 # bar keeps its wires as they are, so its sign-off figure equals the
-# round's extraction; a net over it is routed again.
+# round's extraction; a net over it is routed again. At 5% the twelfth
+# pass buffered a net whose pins read 314.3 ps, and its route left markers
+# at one load pin for six passes; at 1.5% only the nets at 319.9 and
+# 319.0 ps were buffered, and the route was clean in its third pass.
 set fix_slew_limit_ps     320
-set fix_slew_bar_pct      5
+set fix_slew_bar_pct      1.5
 set fix_slew_buffer       BUFx12f_ASAP7_75t_R
 
 # Port registers: sign-off's limit is 5% of the period (50 ps) from the mean
