@@ -132,6 +132,7 @@ tile     placement   bcbe339      +50.5    0         +29.0                     3
 tile     change ord  da0d7f0      -32.8    -213.7    +2.3     0          0     n/a        twelfth_pass
 tile     fix         2a1a8af                                             7                twelfth_pass
 tile     fix         740f80f                                             224              twelfth_pass
+tile     fix         2248df3                                             0                twelfth_pass
 ======== =========== ============ ======== ========= ======== ========== ===== ========== =====================
 
 The bank row of 126b03c is the placement that ``make ci`` ran on a clean clone of that commit, whose bank RTL,
@@ -186,7 +187,9 @@ in ee0aa4a. ``bcbe339 ~`` is the bank's first swap stage, which extracted its ro
 so lost the router's patches: its DRC column gives the minimum-area errors on M2 alone, and sign-off also failed
 LVS, while its timing passed. The bank rows of ee0aa4a are its first route, before the swap stage. The tile's fix
 row of 2a1a8af gives the markers left after the sixth pass of its route, and the row of 740f80f those after the
-second pass of its rerun, which releases held wires at markers (stopped in its third pass and reverted).
+second pass of its rerun, which releases held wires at markers (stopped in its third pass and reverted). The row of
+2248df3 is the stage with the slew bar at 1.5%, run on a scratch copy of the swap database, whose fix database
+main's build then took.
 
 The commit named is the one whose RTL, constraints and flow the run used. The placement runs of d4ac161 ran on the
 flow scripts of that commit before a renamed variable and reworded comments, which change no command.

@@ -155,9 +155,12 @@ was stopped in that pass, and the change was reverted (7037411).
 The markers that stood to the end all lay on the net of one slew buffer, whose 8 loads read 314.3 ps, under the
 specification's 320 ps and over the stage's bar of 304 ps. A net under the bar keeps its wires, so its sign-off
 slew is the round's extraction. A scratch run of the fix stage with the bar at 1.5% of the limit (315.2 ps), on a
-copy of the swap database and not committed, buffered only the 2 nets at 319.9 and 319.0 ps. Its first pass left
-10 corner-spacing markers, as the first pass of every earlier fix run did, and the session ended before its later
-passes were judged.
+copy of the swap database, buffered only the 2 nets at 319.9 and 319.0 ps. Its passes left 10, 6
+and 0 markers, and the stage ended clean at 19:55. The bar is now 1.5% (2248df3). The scratch run read the same
+swap database and extraction as main's build and the same flow files, but for a comment, so its fix database and
+extraction were copied into main's build, the stage's stamp was written again, and the tile's final stage and views
+were started from them at 20:00. The session ended before the tile's sign-off, flat timing, scan shift and the
+final tile could run. The bank's and client's GDS files were written again by that make, from unchanged databases.
 
 5. Benches, Coverage and Mutants
 ================================
@@ -182,3 +185,22 @@ The draws name the same survivors as before the mend. Two mutants fell in the ne
 or the ``csr_rdata`` gate, which the bench's runs and the planted faults of section 1 check instead. ``make
 formal`` and ``make formal-fails`` ran in CI of 740f80f and gave every proof's expected verdict; the proofs do not
 cover the output buffer.
+
+6. Not Done and Noticed
+=======================
+
+- Not run on the mended RTL: the tile's and the final tile's sign-off, flat timing and scan shift of both
+  revisions, the final tile's change order, the targets and IR sums, the final scripts and the hand-off. The
+  mend is not signed off until they pass.
+- The run was ``make -k -j4 signoff SIGNOFF_JOBS="8 --record"`` on main's build, stopped and continued by hand
+  after the fixes above, not a clean checkout's ``make signoff``.
+- The final tree's copy of the flow was taken before da0d7f0 and 2a1a8af for the final bank's stages up to its
+  change order, whose stamp was written again, since those stages read none of the changed lines. A clean run
+  would run them again.
+- The swap stage judges the hold of a swapped cell at its output pins only. A flop made faster as a setup
+  endpoint can lose hold at its own inputs: the final bank's flow figure went from +1.5 to +0.4 ps, and sign-off
+  reads +1.5 ps.
+- The final bank's scan hops from a flop's output straight to the next scan input hold +1.5 ps at sign-off, and
+  the swap stage finds no cell on them to slow.
+- The views and the hand-off Liberty still carry no derates and no slew axis (Integration, section 2.3).
+
