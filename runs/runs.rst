@@ -133,6 +133,7 @@ tile     change ord  da0d7f0      -32.8    -213.7    +2.3     0          0     n
 tile     fix         2a1a8af                                             7                twelfth_pass
 tile     fix         740f80f                                             224              twelfth_pass
 tile     fix         2248df3                                             0                twelfth_pass
+tile     final       2248df3      +10.3    0         +3.3                      4,534      twelfth_pass
 ======== =========== ============ ======== ========= ======== ========== ===== ========== =====================
 
 The bank row of 126b03c is the placement that ``make ci`` ran on a clean clone of that commit, whose bank RTL,

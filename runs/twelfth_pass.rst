@@ -155,12 +155,14 @@ was stopped in that pass, and the change was reverted (7037411).
 The markers that stood to the end all lay on the net of one slew buffer, whose 8 loads read 314.3 ps, under the
 specification's 320 ps and over the stage's bar of 304 ps. A net under the bar keeps its wires, so its sign-off
 slew is the round's extraction. A scratch run of the fix stage with the bar at 1.5% of the limit (315.2 ps), on a
-copy of the swap database, buffered only the 2 nets at 319.9 and 319.0 ps. Its passes left 10, 6
-and 0 markers, and the stage ended clean at 19:55. The bar is now 1.5% (2248df3). The scratch run read the same
-swap database and extraction as main's build and the same flow files, but for a comment, so its fix database and
-extraction were copied into main's build, the stage's stamp was written again, and the tile's final stage and views
-were started from them at 20:00. The session ended before the tile's sign-off, flat timing, scan shift and the
-final tile could run. The bank's and client's GDS files were written again by that make, from unchanged databases.
+copy of the swap database, buffered only the 2 nets at 319.9 and 319.0 ps. Its passes left 10, 6 and 0 markers, and
+the stage ended clean at 19:55. The bar is now 1.5% (2248df3). The scratch run read the same swap database and
+extraction as main's build and the same flow files, but for a comment, so its fix database and extraction were
+copied into main's build, the stage's stamp was written again, and the tile's final stage and views were started
+from them at 20:00. The final stage's own report, on the partitions' views and the tile's extraction, reads setup
++10.3 ps, hold +3.3 ps, 30,389 cells and SLVT 6.7%; it is the flow's figure, not sign-off's. The session ended
+before the tile's sign-off, flat timing, scan shift and the final tile could run. The bank's and client's GDS files
+were written again by that make, from unchanged databases.
 
 5. Benches, Coverage and Mutants
 ================================
