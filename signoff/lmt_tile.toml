@@ -119,10 +119,10 @@ from   = ["u_regs.hold_we", "u_regs.hold_addr", "u_regs.hold_wdata"]
 reason = "held on reg_clk from the request until the acknowledge, and captured on clk only after the synchronized request"
 
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from   = ["u_regs.read_data"]
-to     = ["csr_rdata"]
-reason = "the core's read data register is loaded before the acknowledge level rises and held until the request falls, so the requester samples csr_rdata only after csr_ack, which leaves through the acknowledge synchronizer"
+to     = ["u_regs.u_port.read_hold"]
+reason = "the core's read data register is loaded before the acknowledge level rises and held until the request falls; the port's read_hold loads it only when the request meets the acknowledge out of its synchronizer, and csr_rdata is read_hold gated by csr_ack"
 
 [[crossing]]
 scheme = "static"
