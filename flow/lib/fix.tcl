@@ -12,7 +12,8 @@
 #   - a port register that the round's register skew put more than the
 #     level's bar after the mean clock arrival gets the delay buffers of its
 #     chain in a faster threshold-voltage flavour (same footprint, no new
-#     wire).
+#     wire), and one still past the bar then has its clock pin moved up the
+#     chain, where its input keeps the level's setup margin.
 # The new and changed nets are routed by flow/lib/fix_route.py with every
 # other wire held as it is, and flow/lib/fix_check.tcl reads the result back,
 # writes 5_fix.odb and reports it on its own extraction.
@@ -129,6 +130,7 @@ proc clock_arrival {register} {
 
 set mean [mean_clock_arrival clk SS]
 set chains {}
+set late {}
 foreach inst [$block getInsts] {
   if {![string match clkreg_* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
@@ -156,6 +158,7 @@ foreach inst [$block getInsts] {
         set master [[$delay getMaster] getName]
         if {[regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_$::fix_port_skew_flavour] ne $master} { set faster 1 }
       }
+      dict set late $name $chain
       if {!$faster} {
         note [format "fix: port register %s at %.1f ps: its chain has no faster flavour left" $name $arrival]
         continue
@@ -166,6 +169,73 @@ foreach inst [$block getInsts] {
   }
 }
 note "fix: [dict size $chains] port registers more than $fix_port_skew_ps ps after the mean clock arrival [format %.1f $mean] ps at SS behind a register skew chain"
+
+proc swap_chains {} {
+  dict for {register entry} $::chains {
+    lassign $entry arrival chain
+    foreach delay $chain {
+      set master [[$delay getMaster] getName]
+      set faster [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_$::fix_port_skew_flavour]
+      if {$faster eq $master} continue
+      $delay swapMaster [[ord::get_db] findMaster $faster]
+      note "fix: $register at [format %.1f $arrival] ps: [$delay getName] $master -> $faster"
+    }
+  }
+}
+
+# A flavour keeps footprint and wires, so the chains are swapped here and
+# the registers timed again on the round's wires.
+swap_chains
+
+# A register still past the bar once its chain is fastest (the twelfth
+# pass's tile: six registers behind one SLVT buffer at 64.6 to 66.4 ps, over
+# sign-off's 50 ps; their inputs had 80 to 95 ps of setup slack on the
+# routed views) moves its clock pin up the chain: onto the input net of
+# the nearest chain buffer that brings it within the bar, as long as its
+# input keeps the level's setup margin once the arrival given up at SS is
+# taken off, and the paths that it launches keep the swap stage's hold
+# floor once that at FF is. A chain buffer left without loads goes, and so
+# does its net. A register that no step serves stays as it is, for sign-off
+# to judge.
+proc pin_clock_arrival {pin_name corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] clk $corner] * 1e12}]
+}
+
+set bypasses {}
+dict for {name chain} $late {
+  set arrival [clock_arrival $name]
+  if {$arrival - $mean <= $fix_port_skew_ps} continue
+  set setup [get_property [get_pins $name/D] slack_max]
+  set hold 1e9
+  foreach pin [concat [get_pins -quiet $name/Q] [get_pins -quiet $name/QN]] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF"} { set hold [expr {min($hold, $slack)}] }
+  }
+  set arrival_ff [pin_clock_arrival $name/CLK FF]
+  set chosen {}
+  for {set step 1} {$step <= [llength $chain]} {incr step} {
+    set up [lindex $chain [expr {$step - 1}]]
+    set up_arrival [pin_clock_arrival [$up getName]/A SS]
+    set gain [expr {$arrival - $up_arrival}]
+    set gain_ff [expr {$arrival_ff - [pin_clock_arrival [$up getName]/A FF]}]
+    if {$up_arrival - $mean > $fix_port_skew_ps} continue
+    if {$setup - $gain < $fix_port_skew_setup_ps || $hold - $gain_ff < $swap_hold_margin_ps} continue
+    set chosen [list $step $up $up_arrival $gain $gain_ff]
+    break
+  }
+  if {$chosen eq ""} {
+    note [format "fix: port register %s at %.1f ps after its chain's swap: no step up its chain keeps setup %.1f ps and hold %.1f ps" \
+      $name $arrival $setup $hold]
+    continue
+  }
+  lassign $chosen step up up_arrival gain gain_ff
+  dict set bypasses $name [list $step $chain]
+  note [format "fix: port register %s at %.1f ps after its chain's swap moves up %d of %d chain buffers, onto the input of %s at %.1f ps: setup at D %.1f -> %.1f ps, hold at its outputs %.1f -> %.1f ps (%.1f ps earlier at FF) on the round's wires" \
+    $name $arrival $step [llength $chain] [$up getName] $up_arrival $setup [expr {$setup - $gain}] $hold [expr {$hold - $gain_ff}] $gain_ff]
+}
+note "fix: [dict size $bypasses] port registers moved up their register skew chains"
 
 # ----------------------------------------------------------------------------
 # Paths into partition inputs
@@ -380,7 +450,8 @@ foreach inst [$block getInsts] {
 }
 note "fix: $swapped cells one flavour faster on paths into partition inputs, [dict size $retaps] taps moved up a buffer tree"
 
-if {[dict size $over] == 0 && [dict size $chains] == 0 && $swapped == 0 && [dict size $retaps] == 0} {
+if {[dict size $over] == 0 && [dict size $chains] == 0 && $swapped == 0 && [dict size $retaps] == 0 &&
+    [dict size $bypasses] == 0} {
   close $report
   pass_on "nothing over the bars"
 }
@@ -389,23 +460,9 @@ if {[dict size $over] == 0 && [dict size $chains] == 0 && $swapped == 0 && [dict
 # Edits
 # ----------------------------------------------------------------------------
 
-proc swap_chains {} {
-  dict for {register entry} $::chains {
-    lassign $entry arrival chain
-    foreach delay $chain {
-      set master [[$delay getMaster] getName]
-      set faster [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_$::fix_port_skew_flavour]
-      if {$faster eq $master} continue
-      $delay swapMaster [[ord::get_db] findMaster $faster]
-      note "fix: $register at [format %.1f $arrival] ps: [$delay getName] $master -> $faster"
-    }
-  }
-}
-
-# A flavour swap keeps footprint and wires: with no slew fix, the database is
-# written here and nothing is routed.
-if {[dict size $over] == 0 && [dict size $retaps] == 0} {
-  swap_chains
+# A flavour swap keeps footprint and wires: with no other fix, the database
+# is written here and nothing is routed.
+if {[dict size $over] == 0 && [dict size $retaps] == 0 && [dict size $bypasses] == 0} {
   close $report
   foreach name [list $nets_file $build_dir/5_fix.cells] {
     set handle [open $name w]
@@ -574,7 +631,42 @@ dict for {name net} $retaps {
   incr tapped
 }
 
-swap_chains
+# Port registers moved up their register skew chains: each clock pin goes
+# onto the chosen net, then every chain buffer left without loads goes with
+# its output net, nearest the registers first. The nets that remain and
+# gained or lost a pin are routed again.
+set rerouted {}
+set chain_buffers {}
+dict for {name entry} $bypasses {
+  lassign $entry step chain
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  set new_net [[[lindex $chain [expr {$step - 1}]] findITerm A] getNet]
+  lappend rerouted [[$clock_pin getNet] getName] [$new_net getName]
+  $clock_pin disconnect
+  $clock_pin connect $new_net
+  foreach delay [lrange $chain 0 [expr {$step - 1}]] {
+    if {$delay ni $chain_buffers} { lappend chain_buffers $delay }
+  }
+}
+set removed 0
+foreach delay $chain_buffers {
+  set output [[$delay findITerm Y] getNet]
+  if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} continue
+  lappend rerouted [[[$delay findITerm A] getNet] getName]
+  note "fix: [$delay getName] has no load left and is removed with its net [$output getName]"
+  set fixed [lsearch -all -inline -not -exact $fixed $delay]
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+  incr removed
+}
+foreach name [lsort -unique $rerouted] {
+  if {[$block findNet $name] ne "NULL"} {
+    lappend touched [get_nets $name]
+  }
+}
+if {[dict size $bypasses] > 0} {
+  note "fix: [dict size $bypasses] port registers moved up their chains, $removed chain buffers removed"
+}
 
 # Only the new cells move; the rest are locked through the legalization.
 set before {}
@@ -622,6 +714,10 @@ foreach sta_net $touched {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   note [format "fix: net %s worst slew %.1f ps on the placement estimate" $name $worst]
+}
+dict for {register entry} $bypasses {
+  note [format "fix: %s clock arrival %.1f ps at SS on the placement estimate (mean %.1f ps), setup slack at D %.1f ps" \
+    $register [clock_arrival $register] [mean_clock_arrival clk SS] [get_property [get_pins $register/D] slack_max]]
 }
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/5_eco.spef

@@ -15,9 +15,14 @@ set fix_slew_buffer       BUFx12f_ASAP7_75t_R
 
 # Port registers: sign-off's limit is 5% of the period (50 ps) from the mean
 # clock arrival; a port register behind a register skew chain more than
-# 45 ps after the mean gets the chain's buffers in the SLVT flavour.
+# 45 ps after the mean gets the chain's buffers in the SLVT flavour, and
+# if still past it, its clock pin moves up the chain.
 set fix_port_skew_ps      45
 set fix_port_skew_flavour SL
+
+# Setup slack that a port register's input must keep when its clock pin
+# moves up its chain, against the route of the changed clock nets.
+set fix_port_skew_setup_ps 20
 
 # Places tried for the slew buffer, as shares of the way from the driver to
 # the pins over the bar; the one with the lower worst slew on the placement
