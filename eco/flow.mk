@@ -29,12 +29,15 @@ final_make = $(MAKE) --no-print-directory -C $(FINAL_TREE) THREADS=$(FINAL_THREA
 
 .PHONY: final-tree final-bank final-tile final-views
 # The final bank's own settings go after the base's in the tree's copy of
-# its setup, so that they win there and no base stamp moves. The copy is
-# taken again first, so the settings are appended once.
+# its setup, and the final tile's fix-stage settings after the base's in
+# its copy of flow/lmt_tile/fix.tcl, so that they win there and no base
+# stamp moves. The copy is taken again first, so the settings are appended
+# once.
 final-tree: final-rtl | $(KIT_LIBS) build/kit/asap7.lyt
 	@mkdir -p $(FINAL_BUILD)/lmt_client $(FINAL_BUILD)/lmt_tile
 	rsync -a --delete Makefile flow constraints tb eco $(FINAL_TREE)/
 	cat eco/final_bank_setup.tcl >> $(FINAL_TREE)/flow/lmt_bank/setup.tcl
+	cat eco/final_tile_fix.tcl >> $(FINAL_TREE)/flow/lmt_tile/fix.tcl
 	rsync -a --delete $(FINAL_PATCHED_RTL)/ $(FINAL_TREE)/rtl/
 	ln -sfn ../../../kit $(FINAL_BUILD)/kit
 	cd build/lmt_client && rsync -aR $(FINAL_CLIENT_FILES) $(abspath $(FINAL_BUILD))/lmt_client/

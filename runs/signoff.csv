@@ -91,19 +91,19 @@ lmt_tile,bench_permutation_lookups_per_cycle,8
 lmt_tile,bench_scrub_interval1_lookups_per_cycle,6.93
 lmt_tile,bench_update_beats_per_cycle,0.88
 lmt_tile,bench_visibility_bound_cycles,5
-lmt_tile,cell_area_um2,4576.15
+lmt_tile,cell_area_um2,4533.3
 lmt_tile,core_area_um2,96049
 lmt_tile,die_area_um2,96530
 lmt_tile,excepted_endpoints,613
 lmt_tile,exceptions,14
-lmt_tile,hold_slack_ns,0.002111
+lmt_tile,hold_slack_ns,0.005952
 lmt_tile,max_delays_ns,13
 lmt_tile,period_ns,1
-lmt_tile,power_mw,138.398
-lmt_tile,setup_slack_ns,0.00595
-lmt_tile,synth_cells,17161
+lmt_tile,power_mw,139.158
+lmt_tile,setup_slack_ns,0.010349
+lmt_tile,synth_cells,17235
 lmt_tile,timed_endpoints,22857
-lmt_tile,wire_length_um,680791
+lmt_tile,wire_length_um,678843
 lmt_tile_final,bench_counted_lookup_latency_cycles,9
 lmt_tile_final,bench_counted_lookups_per_cycle,5.99
 lmt_tile_final,bench_hotspot_lookups_per_cycle,1

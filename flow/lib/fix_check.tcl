@@ -20,9 +20,9 @@ write_db $build_dir/5_fix.odb
 # The router kept clear of the held wires, but checks no corner spacing
 # against them: the first run left 26 such markers between routed and held
 # nets. The design rules are checked over the routed nets' area; each marker
-# on a routed net becomes a routing blockage for fix_route.py's next pass
-# (exit 3), and the Makefile repeats the two at most six times (the eighth pass
-# went from 30 markers to 9, 4 and none).
+# on a routed net becomes a routing blockage for fix_route.py's next pass, or
+# releases the held net there (exit 3), and the Makefile repeats the two at
+# most six times (the eighth pass went from 30 markers to 9, 4 and none).
 set routed {}
 set handle [open $build_dir/5_fix.routed]
 foreach name [split [read $handle] \n] {

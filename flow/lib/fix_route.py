@@ -81,8 +81,15 @@ release_um = design_value("fix_release_um")
 # Markers that an earlier pass's check found on a routed net
 # (flow/lib/fix_check.tcl): the router keeps clear of held wires but checks
 # no corner spacing against them, so each marker's place becomes a routing
-# blockage on its layer for the next pass. The blockages stay in this
-# session; only the nets' wiring goes into the stage's DEF.
+# blockage on its layer for the next pass. With fix_release_at_markers set,
+# a held net with a wire in a marker's place that is short enough to
+# release (below) is routed again instead, and that place is then left
+# unblocked, since the router checks routed nets against each other: a
+# blockage there can take the routed net's only way to its pin (the final
+# tile's fix stage in the thirteenth pass: a corner-spacing marker beside a
+# pin on M2, then a short with the blockage itself in each of five further
+# passes). The blockages stay in this session; only the nets' wiring goes
+# into the stage's DEF.
 blocked = []
 if os.path.exists(f"{build}/5_fix.blocks"):
     with open(f"{build}/5_fix.blocks") as handle:
@@ -97,6 +104,7 @@ if os.path.exists(f"{build}/5_fix.blocks"):
 release_level = 3
 # Long nets stay held: routed again, a broadcast could come back slower.
 release_length_um = design_value("fix_release_length_um")
+release_at_markers = design_value("fix_release_at_markers") != 0
 
 
 # ----------------------------------------------------------------------------
@@ -172,7 +180,21 @@ def near_new_cell(x1, y1, x2, y2, layer):
     return any(x1 <= wx2 and x2 >= wx1 and y1 <= wy2 and y2 >= wy1 for wx1, wy1, wx2, wy2 in windows)
 
 
+
+
+def at_markers(layer, x1, y1, x2, y2):
+    """Indices of the marker places that a metal shape overlaps, where held
+    nets there are released."""
+    if not release_at_markers:
+        return []
+    return [index for index, (name, bx1, by1, bx2, by2) in enumerate(blocked)
+            if name == layer.getName() and x1 <= bx2 and x2 >= bx1 and y1 <= by2 and y2 >= by1]
+
+
 released = []
+released_at_markers = []
+marker_released = set()
+marker_held = set()
 held = 0
 shapes = 0
 unmatched = set(patches)
@@ -186,6 +208,7 @@ for net in block.getNets():
         continue
     boxes = []
     near = False
+    markers = set()
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -205,18 +228,25 @@ for net in block.getNets():
                 boxes.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
                 near = near or near_new_cell(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(),
                                              shape.getTechLayer())
+                markers.update(at_markers(shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
+                                          shape.yMax()))
     for layer, x1, y1, x2, y2 in patches.get(name, []):
         tech_layer = db_tech.findLayer(layer)
         if tech_layer is None:
             fail(f"net {name}: patch on unknown layer {layer}")
         near = near or near_new_cell(x1, y1, x2, y2, tech_layer)
+        markers.update(at_markers(tech_layer, x1, y1, x2, y2))
         boxes.append((tech_layer, x1, y1, x2, y2))
     short = wire.getLength() <= release_length_um * block.getDbUnitsPerMicron()
-    if near and short and net.getSigType() != "CLOCK":
+    if (near or markers) and short and net.getSigType() != "CLOCK":
         unmatched.discard(name)
         odb.dbWire_destroy(wire)
         released.append(name)
+        if markers:
+            marker_released.update(markers)
+            released_at_markers.append(name)
         continue
+    marker_held.update(markers)
     swire = odb.dbSWire_create(net, "ROUTED")
     for box in boxes:
         if len(box) == 3:
@@ -232,19 +262,25 @@ for net in block.getNets():
 if unmatched:
     fail(f"{len(unmatched)} nets with patches were not held, e.g. {sorted(unmatched)[:3]}")
 note(f"{held} nets held as special wires ({shapes} shapes); {len(touched)} changed nets and "
-     f"{len(released)} beside new cells to route: {' '.join(released)}")
+     f"{len(released)} beside new cells or at earlier markers to route: {' '.join(released)}")
+note(f"{len(released_at_markers)} of them at earlier markers: {' '.join(released_at_markers)}")
 touched += released
 
 # ----------------------------------------------------------------------------
 # Route the changed nets
 # ----------------------------------------------------------------------------
 
-for layer, x1, y1, x2, y2 in blocked:
+unblocked = 0
+for index, (layer, x1, y1, x2, y2) in enumerate(blocked):
     tech_layer = db_tech.findLayer(layer)
     if tech_layer is None:
         fail(f"5_fix.blocks: unknown layer {layer}")
+    if index in marker_released and index not in marker_held:
+        unblocked += 1
+        continue
     odb.dbObstruction_create(block, tech_layer, x1, y1, x2, y2)
-note(f"{len(blocked)} routing blockages at earlier markers")
+note(f"{len(blocked) - unblocked} routing blockages at earlier markers, {unblocked} places left open "
+     f"where a held net was released")
 design.evalTclString("set_routing_layers -signal $min_routing_layer-$max_routing_layer")
 design.evalTclString("set_routing_layers -clock M4-$max_routing_layer")
 design.evalTclString("set_global_routing_layer_adjustment "

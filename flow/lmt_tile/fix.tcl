@@ -72,5 +72,12 @@ set fix_marker_pad_um 0.05
 
 # Nets routed again beside a new cell: within this distance of its pins on
 # M1 to M3, and at most this long, since a long net could come back slower.
-set fix_release_um        0.25
-set fix_release_length_um 25
+# With fix_release_at_markers at 1, held nets with a wire in the place of an
+# earlier pass's marker are routed again under the same length limit, in
+# place of a blockage there. The base tile's route converged without it
+# (11, 6 and 0 markers in the thirteenth pass), and with it gave 11, 4 and
+# 3 before it was stopped; the final tile's settings turn it on
+# (eco/final_tile_fix.tcl).
+set fix_release_um         0.25
+set fix_release_length_um  25
+set fix_release_at_markers 0

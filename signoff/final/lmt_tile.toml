@@ -23,7 +23,7 @@ name = "fakeram_256x128"
 [frozen]
 start  = "build/lmt_tile/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
-reason = "no pin changes between the revisions, so ports, pin shapes, pin order and outline stay the base's; the change order keeps the routed tile where the final views leave no miss beyond the swap stage's reach, and otherwise only sizes cells, adds buffers, clones gates and swaps like pins on the base netlist, the swap stage only changes data cells' threshold-voltage flavour, and the fix stage only buffers data nets, feeds a partition input from higher up its buffer tree through a new buffer, and changes data cells' flavour or, where a port register is past the skew bar, its delay chain's flavour (in the final tile it has found no such register); none of them changes the logic or edits a clock net, so the logic and the clock tree stay the base's too"
+reason = "no pin changes between the revisions, so ports, pin shapes, pin order and outline stay the base's; the change order keeps the routed tile where the final views leave no miss beyond the swap stage's reach, and otherwise only sizes cells, adds buffers, clones gates and swaps like pins on the base netlist, the swap stage only changes data cells' threshold-voltage flavour, and the fix stage only buffers data nets, feeds a partition input from higher up its buffer tree through a new buffer, and changes data cells' flavour or, where a port register is past the skew bar, its delay chain's flavour or the net of its clock pin (in the final tile it has found no such register); none of them changes the logic, and in the final tile none edits a clock net, so the logic and the clock tree stay the base's too"
 
 # ----------------------------------------------------------------------------
 # Final revision targets
