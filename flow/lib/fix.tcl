@@ -379,19 +379,19 @@ foreach inst [$block getInsts] {
       error "fix: the derate table of $partition has no port $port"
     }
     set lost [dict get $derate_lost $partition $port]
-    if {$before - $lost >= $fix_partition_input_ps} continue
-    set name [get_full_name $pin]
+    # A pin over the slew bar must keep the level's allowance more, for the
+    # edge that its view does not read.
     set slew [get_property $pin slew_max]
-    note [format "fix: %s setup slack %.1f ps on the views, %.1f ps less its derate figure %.1f ps, slew %.1f ps" \
-      $name $before [expr {$before - $lost}] $lost $slew]
-
-    # Faster flavours first, since they change no wire. A pin over the slew
-    # bar must keep the level's allowance more, for the edge that its view
-    # does not read.
     set target $fix_partition_input_ps
     if {$slew > $fix_partition_input_slew_ps} {
       set target [expr {$target + $fix_partition_input_slew_allowance_ps}]
     }
+    if {$before - $lost >= $target} continue
+    set name [get_full_name $pin]
+    note [format "fix: %s setup slack %.1f ps on the views, %.1f ps less its derate figure %.1f ps, slew %.1f ps" \
+      $name $before [expr {$before - $lost}] $lost $slew]
+
+    # Faster flavours first, since they change no wire.
     for {set pass 0} {$pass < 4} {incr pass} {
       set path_end [lindex [find_timing_paths -to $pin -path_delay max] 0]
       if {$path_end eq "" || [$path_end slack] * 1e12 - $lost >= $target} break
