@@ -690,6 +690,16 @@ foreach flavour {R L SL} {
   }
 }
 filler_placement $fill_masters
+# A database read back from a DEF has lost its global connection rules:
+# the final tile's change order keeps the base's final database, which
+# fix_check.tcl read from the stage's DEF, and without the rules the new
+# fillers' supply pins stayed on no net (217,836 pins in the thirteenth
+# pass). The level's rules are given again where none are left.
+if {[llength [$block getGlobalConnects]] == 0} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  note "fix: the database had no global connection rules; VDD and VSS given again"
+}
 global_connect
 check_placement -verbose
 
