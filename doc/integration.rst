@@ -23,6 +23,12 @@ every level passed sign-off again; flat timing of the base revision misses setup
 of ``u_bank2`` reached from ``scan_en``, so the base revision is not signed off (run record Eleventh Pass). The
 final revision is covered in section 9. Every figure names its run.
 
+The figures of this document are release 1.0's. Main mends two faults of that RTL and was laid out and signed off
+again, every level of both revisions on main's build, with flat timing passing in both revisions (run records
+Twelfth Pass and Thirteenth Pass). The hand-off of main's layout was not written again and its views were not
+compared with this document's figures; the tile's insertion delay, slacks, power and drop given here are
+therefore those of release 1.0 and not of main.
+
 2. Hand-off Views
 =================
 

@@ -1372,8 +1372,9 @@ routed database) follows the route. Cells that the repair left
 alone are locked during legalization, so that only new and resized cells move. The detailed router of this
 release reads no wires of a routed database, so every signal net is then routed again from a new global route
 and, after fill, in detail, as in the route stage. Where the final views leave setup above -30 ps and hold above
--5 ps, the change order keeps the routed tile instead, and the base's swap and fix stages follow it. No clock net
-is edited. The tile's tree was balanced against the base partitions' insertion delay, so the
+-5 ps, the change order keeps the routed tile instead, and the base's swap and fix stages follow it. The change
+order edits no clock net, and in the final tile the fix stage has moved no port register's clock pin up its
+chain (run record Thirteenth Pass). The tile's tree was balanced against the base partitions' insertion delay, so the
 change order reports each partition's clock pin arrival plus its stated insertion delay against the mean arrival
 at the top's registers, and a partition that moved shows there.
 

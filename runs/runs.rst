@@ -134,7 +134,23 @@ tile     fix         2a1a8af                                             7      
 tile     fix         740f80f                                             224              twelfth_pass
 tile     fix         2248df3                                             0                twelfth_pass
 tile     final       2248df3      +10.3    0         +3.3                      4,534      twelfth_pass
+tile     fix         82f0664                                             0                thirteenth_pass
+tile     sign-off    82f0664      +10.3    0         +5.95    0          0     4,533      thirteenth_pass
+tile     flat        82f0664      -8.2     -12.7     +6.0                                 thirteenth_pass
+tile fin fix         2248df3                                             1                thirteenth_pass
+tile fin fix         5de526d                                             0                thirteenth_pass
+tile fin flat        5de526d      +2.7     0         +6.7                                 thirteenth_pass
+tile fin sign-off    3f8daf0 ~                                0          0                thirteenth_pass
+tile     fix         3f8daf0                                             0                thirteenth_pass
+tile     sign-off    3f8daf0      +10.3    0         +5.95    0          0     4,533      thirteenth_pass
+tile     flat        3f8daf0      +10.3    0         +6.0                                 thirteenth_pass
+tile fin sign-off    8565c2f      +10.7    0         +5.65    0          0     4,534      thirteenth_pass
+tile fin flat        8565c2f      +10.7    0         +3.3                                 thirteenth_pass
 ======== =========== ============ ======== ========= ======== ========== ===== ========== =====================
+
+The thirteenth pass's final-tile fix row of 2248df3 is the run on the twelfth pass's base, and its flat row of
+5de526d is the ``func`` session at SS only, on 82f0664's base. ``3f8daf0 ~`` is the final tile's sign-off that
+failed ``grid`` and ``ir`` on 217,836 filler supply pins left on no net.
 
 The bank row of 126b03c is the placement that ``make ci`` ran on a clean clone of that commit, whose bank RTL,
 flow and constraints equal those of e76a733. It gave the same figures and cell count (18,901), so the run repeats

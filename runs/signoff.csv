@@ -106,6 +106,7 @@ lmt_tile,timed_endpoints,22857
 lmt_tile,wire_length_um,678843
 lmt_tile_final,bench_counted_lookup_latency_cycles,9
 lmt_tile_final,bench_counted_lookups_per_cycle,5.99
+lmt_tile_final,bench_hot_subbank_latency_cycles,107
 lmt_tile_final,bench_hotspot_lookups_per_cycle,1
 lmt_tile_final,bench_lookup_latency_cycles,9
 lmt_tile_final,bench_lookups_per_cycle,6.93
@@ -113,16 +114,16 @@ lmt_tile_final,bench_permutation_lookups_per_cycle,8
 lmt_tile_final,bench_scrub_interval1_lookups_per_cycle,7
 lmt_tile_final,bench_update_beats_per_cycle,0.85
 lmt_tile_final,bench_visibility_bound_cycles,5
-lmt_tile_final,cell_area_um2,4576.15
+lmt_tile_final,cell_area_um2,4533.56
 lmt_tile_final,core_area_um2,96049
 lmt_tile_final,die_area_um2,96530
 lmt_tile_final,excepted_endpoints,613
 lmt_tile_final,exceptions,14
-lmt_tile_final,hold_slack_ns,0.002111
+lmt_tile_final,hold_slack_ns,0.00565
 lmt_tile_final,max_delays_ns,13
 lmt_tile_final,period_ns,1
-lmt_tile_final,power_mw,140.909
-lmt_tile_final,setup_slack_ns,0.010071
-lmt_tile_final,synth_cells,17161
+lmt_tile_final,power_mw,140.991
+lmt_tile_final,setup_slack_ns,0.010676
+lmt_tile_final,synth_cells,17235
 lmt_tile_final,timed_endpoints,22921
-lmt_tile_final,wire_length_um,680791
+lmt_tile_final,wire_length_um,678904
