@@ -32,7 +32,7 @@ SS and FF is taken off. A chain buffer left without loads goes with its net, and
 with the stage's other nets (82f0664).
 
 On a scratch copy of main's swap database the stage moved 11 registers up their chains and removed 3 chain
-buffers. Setup at the moved registers' inputs went from 43.0 to 94.6 ps to 22.1 to 54.0 ps, and hold at their
+buffers. Setup at the moved registers' inputs went from 43.0 to 94.6 ps to 22.1 to 54.4 ps, and hold at their
 outputs from 32.1 to 62.2 ps to 13.7 to 48.5 ps, on the round's wires. It buffered the same 2 nets over its slew
 bar as the twelfth pass's run, and its route passes left 11, 6 and 0 markers. The fix check then read setup
 +10.3 ps, hold +5.7 ps and no pin over the slew limit, with 30,386 cells. The scratch run read the same swap
