@@ -25,9 +25,11 @@ final revision is covered in section 9. Every figure names its run.
 
 The figures of this document are release 1.0's. Main mends two faults of that RTL and was laid out and signed off
 again, every level of both revisions on main's build, with flat timing passing in both revisions (run records
-Twelfth Pass and Thirteenth Pass). The hand-off of main's layout was not written again and its views were not
-compared with this document's figures; the tile's insertion delay, slacks, power and drop given here are
-therefore those of release 1.0 and not of main.
+Twelfth Pass and Thirteenth Pass). The hand-off of main's base revision was written again
+(``make handoff WITH_FINAL=no``) and gave ``HANDOFF PASS`` at every level in both modes, the tile's ``func`` slack
+equal to the writing session's (setup +10.35 ps at SS, hold +5.40 ps at FF); the final revision's hand-off was not
+written again. The text below was not brought up to date with main: the tile's insertion delay, slacks, power and
+drop given here are release 1.0's (run record Thirteenth Pass, section 7).
 
 2. Hand-off Views
 =================

@@ -183,6 +183,11 @@ scan shift simulation (3,040 shift cycles, 0 of 24 chains failed), the target ch
 the frozen floorplan check of every level, the kept change order (the tree's change-order database equals the
 base's routed tile byte for byte) and the IR sums (1.105% and 1.092% on VDD against 3.0%).
 
+``make handoff WITH_FINAL=no`` on the base's build gave ``HANDOFF PASS`` for every level in both modes, each
+with the writing session's slack: the bank setup +12.16 ps at SS and hold +1.74 ps at FF, the client +22.01 and
++6.05 ps, the tile +10.35 and +5.40 ps. The tile's GDS view had first been missing from the hand-off, because
+the make that wrote it had been told to leave the views alone; it was copied and the tile's hand-off run again.
+
 Every item of ``signoff/pending`` is closed: ``tile_rebuild`` by the sign-offs above, and ``flat_timing``, which
 stood for release 1.0's base revision, since main's flat timing passes. The list now has no row.
 
@@ -193,8 +198,8 @@ stood for release 1.0's base revision, since main's flat timing passes. The list
   levels. Main's figures come from its build, continued stage by stage, and the base tile's fix stage came from
   scratch copies of its inputs whose databases were copied into the build with their stamps written again
   (sections 2 and 5); a clean run would make them itself.
-- The hand-off (``make handoff``) was not written again, and the integration document's figures stay release
-  1.0's; it says so.
+- The final revision's hand-off (``make final-handoff``) was not written again, and the integration document's
+  figures stay release 1.0's; it says so.
 - The change-order round's register skew (``flow/lib/eco.tcl``) pays no heed to the port-register skew limit, and
   the fix stage moves such registers back afterwards. A limit in the round itself would leave the fix stage less
   to do, but would change the round and every stage after it.
