@@ -14,22 +14,11 @@ Every level is delivered with its own views, so that the tile can be timed from 
 with the netlists and parasitics of all three levels. The base revision is delivered first. The final revision
 keeps the outline, the pins and the macro positions of the base.
 
-Every level of both revisions has passed sign-off on its current files. The base partitions' views below come
-from the signed-off bank (run record Second Pass) and the signed-off client (run record Third Pass), whose
-sign-off runs passed again on their current GDS in the fifth pass and again in the sixth. The tile's figures come
-from its signed-off ninth pass (run record Ninth Pass). Release 1.0 is commit 51b6155: one ``make signoff`` from
-a clean checkout of it rebuilt every level of both revisions to the same databases and views as those runs, and
-every level passed sign-off again; flat timing of the base revision misses setup by 2.0 ps at SS on scan enables
-of ``u_bank2`` reached from ``scan_en``, so the base revision is not signed off (run record Eleventh Pass). The
-final revision is covered in section 9. Every figure names its run.
-
-The figures of this document are release 1.0's. Main mends two faults of that RTL and was laid out and signed off
-again, every level of both revisions on main's build, with flat timing passing in both revisions (run records
-Twelfth Pass and Thirteenth Pass). The hand-off of main's base revision was written again
-(``make handoff WITH_FINAL=no``) and gave ``HANDOFF PASS`` at every level in both modes, the tile's ``func`` slack
-equal to the writing session's (setup +10.35 ps at SS, hold +5.40 ps at FF); the final revision's hand-off was not
-written again. The text below was not brought up to date with main: the tile's insertion delay, slacks, power and
-drop given here are release 1.0's (run record Thirteenth Pass, section 7).
+The figures of this document come from one ``make -k -j3 signoff`` from a clean checkout of main (commit 01f1b26,
+run record Fourteenth Pass), which rebuilt every level of both revisions to GDS and views and judged them, and from
+``make handoff`` on that run's databases, which wrote and checked both revisions' hand-off. Every level of both
+revisions gave ``SIGNOFF PASS``, the project's scripts passed and every level of the hand-off gave ``HANDOFF
+PASS``, so both revisions are signed off. The final revision is covered in section 9. Every figure names its run.
 
 2. Hand-off Views
 =================
@@ -76,11 +65,11 @@ FF     0.77 V, 0 C          typical view, 0.70 V, 25 C the single extraction
 
 The SRAM's delays carry derates of 0.90 early and 1.10 late at every corner, twice those of the standard cells.
 
-The kit has one set of extraction rules and therefore one process corner. The final stage extracts each level
-once, and the hand-off writes that SPEF under each corner's name, so that a flow which expects one file a corner
-finds it. The three files of a level are identical. Sign-off extracts again from the layout with the same rules,
-so its slacks differ slightly from those found with the delivered SPEF. The bank's setup slack at SS is +2.3 ps in
-its sign-off (run record Second Pass) and +3.12 ps in the hand-off check (section 2.5).
+The kit has one set of extraction rules and therefore one process corner. The final stage extracts each level once,
+and the hand-off writes that SPEF under each corner's name, so that a flow which expects one file a corner finds
+it. The three files of a level are identical. Sign-off extracts again from the layout with the same rules, so its
+slacks differ slightly from those found with the delivered SPEF. The bank's setup slack at SS is +11.53 ps in its
+sign-off and +12.16 ps in the hand-off check (section 2.5), both of the release run.
 
 2.3 Timing Views and Abstracts
 ------------------------------
@@ -97,29 +86,31 @@ one number, with no axis for the input's slew, taken with the input driven by th
 drives a partition input with a slow edge reads the arc as if the edge were sharp (the eighth pass's INVx1 drove
 the bank's ``pop_client[4]`` at 211 ps, and flat timing read that path 60 ps worse than the views). It also
 leaves the constraints' timing derates (0.95 early, 1.05 late) out of every arc: the client's ``scan_en`` setup
-arc reads 140.7 ps at SS with and without them, while the worst path behind it, timed with the client's own
-constraints, loses 52.8 ps of slack to them (26.7 ps of it inside the client by the table below, the rest on the
-clock latency that the client's input delays are referenced to). The part of each arc that the derates would add is measured port by port by
-``flow/lib/derate.tcl`` on the routed block (``build/LEVEL/views/LEVEL_SS.derate``): with the clock port ideal
-and every other port constrained at zero, each port's slack with and without the derates. On the eighth pass's
-builds the bank's setup figures average 18.7 ps over 655 ports (at most 40.2 ps, at ``pop_valid[0]``) and the
-client's 21.9 ps over 3,051 ports (at most 28.8 ps); the hold figures reach 23.0 ps (bank) and 25.1 ps
-(client). A level that times a partition by its views therefore reads paths across the partition's pins with
-that much more slack than the layout has, on both setup and hold. The tile's fix stage takes each partition
-input's setup figure off the views' slack (``flow/lib/fix.tcl``), and flat timing of the three levels together
-(``make flat-sta``) is the check of the crossing paths. The tables are not part of the hand-off files. Flat timing
-reads, for each mode and corner, the tile's constraints with the reference registers that the tile's own session
-finds at that corner (``flow/flat_sdc.tcl``), because a session of the flat netlist would find the mean clock
-arrival among every level's registers, not among the top's own as sign-off and the hand-off do (section 2.4).
+arc reads 140.7 ps at SS in the release run's view, with or without them (run record Ninth Pass, section 1, on
+the same client layout), while the worst path behind it, timed with the client's own constraints, loses 52.8 ps
+of slack to them there (26.7 ps of it inside the client by the table below, the rest on the clock latency that
+the client's input delays are referenced to). The part of each arc that the derates would add is measured port
+by port by ``flow/lib/derate.tcl`` on the routed block (``build/LEVEL/views/LEVEL_SS.derate``): with the clock
+port ideal and every other port constrained at zero, each port's slack with and without the derates. On the
+release run's partitions the bank's setup figures average 19.0 ps over the 655 ports that have one (at most
+40.9 ps, at ``pop_valid[0]``) and the client's 21.9 ps over 3,051 ports (at most 28.8 ps); the hold figures
+reach 24.7 ps (bank) and 25.1 ps (client). A level that times a partition by its views therefore reads paths
+across the partition's pins with that much more slack than the layout has, on both setup and hold. The tile's
+fix stage takes each partition input's setup figure off the views' slack (``flow/lib/fix.tcl``), and flat timing
+of the three levels together (``make flat-sta``) is the check of the crossing paths. The tables are not part of
+the hand-off files. Flat timing reads, for each mode and corner, the tile's constraints with the reference
+registers that the tile's own session finds at that corner (``flow/flat_sdc.tcl``), because a session of the
+flat netlist would find the mean clock arrival among every level's registers, not among the top's own as
+sign-off and the hand-off do (section 2.4).
 
 The mean insertion delay at SS of each level's views is given below.
 
 ============== ============== ==============================================================
 Level          Insertion      Run
 ============== ============== ==============================================================
-``lmt_bank``   250.7 ps       signed-off bank (run record Second Pass)
-``lmt_client`` 334.9 ps       signed-off client (run record Third Pass)
-``lmt_tile``   677.4 ps       signed-off tile (run record Ninth Pass)
+``lmt_bank``   246.4 ps       release run of 01f1b26 (run record Fourteenth Pass)
+``lmt_client`` 334.9 ps       release run of 01f1b26
+``lmt_tile``   664.3 ps       release run of 01f1b26
 ============== ============== ==============================================================
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers`` in the SS session. It obstructs every
@@ -167,29 +158,36 @@ Case                                Spoiled input                               
 ``handoff_empty_spef``              empty FF parasitics                             ``spef_FF``, missing or empty
 ``handoff_sdc_source``              constraints that source the sign-off helper     ``sdc_func``, sources a file
 ``handoff_sdc_stale_pin``           a reference register the netlist does not have  ``sdc_func``, pin not found
-``handoff_sdc_no_reference_pin``    port delays without their reference pins        ``slack``, FF hold -140.87 ps
-                                                                                    against +7.65 ps
+``handoff_sdc_no_reference_pin``    port delays without their reference pins        ``slack``, FF hold -148.41 ps
+                                                                                    against +1.74 ps
 =================================== =============================================== ===============================
 
-The check of the partitions ran on copies of the routed databases of the signed-off bank (run record Second
-Pass) and client (run record Third Pass) with ``make handoff HANDOFF_INPUTS=... HANDOFF_LEVELS="lmt_bank
-lmt_client"``. Every session passed, and the slacks of the fresh sessions equalled the writing sessions' at every
-corner. The worst slacks are given below. The bank's figures rest on the SRAM's typical view and are estimates.
+The cases ran on the release run's bank hand-off. ``make handoff`` on the release run's databases wrote and checked
+every level of both revisions, the partitions first, so that the tile's check read their Liberty from the hand-off
+folder. Every session gave ``HANDOFF PASS``, and the slacks of the fresh sessions equalled the writing sessions' at
+every corner. The worst slacks are given below. They rest on the SRAM's typical view and are estimates.
 
-============== ====== ============== ============= ============= ============= =========
-Level          Mode   Setup SS       Setup FF      Hold SS       Hold FF       Check
-============== ====== ============== ============= ============= ============= =========
-``lmt_bank``   func   +3.12 ps       +112.81 ps    +30.79 ps     +7.65 ps      pass
-``lmt_bank``   shift  +5,450.20 ps   +5,693.99 ps  +44.07 ps     +9.34 ps      pass
-``lmt_client`` func   +22.01 ps      +114.93 ps    +9.96 ps      +6.05 ps      pass
-``lmt_client`` shift  +1,725.81 ps   +1,814.93 ps  +8.44 ps      +11.07 ps     pass
-============== ====== ============== ============= ============= ============= =========
+==================== ====== ============== ============= ============= ============= =========
+Level                Mode   Setup SS       Setup FF      Hold SS       Hold FF       Check
+==================== ====== ============== ============= ============= ============= =========
+``lmt_bank``         func   +12.16 ps      +116.62 ps    +10.87 ps     +1.74 ps      pass
+``lmt_bank``         shift  +5,414.87 ps   +5,686.99 ps  +36.13 ps     +11.53 ps     pass
+``lmt_client``       func   +22.01 ps      +114.93 ps    +9.96 ps      +6.05 ps      pass
+``lmt_client``       shift  +1,725.81 ps   +1,814.93 ps  +8.44 ps      +11.07 ps     pass
+``lmt_tile``         func   +10.35 ps      +189.83 ps    +6.50 ps      +5.40 ps      pass
+``lmt_tile``         shift  +771.12 ps     +891.92 ps    +27.28 ps     +9.13 ps      pass
+``lmt_bank`` final   func   +6.10 ps       +117.09 ps    +11.51 ps     +1.52 ps      pass
+``lmt_bank`` final   shift  +5,430.55 ps   +5,692.24 ps  +42.18 ps     +11.70 ps     pass
+``lmt_client`` final func   +22.01 ps      +114.93 ps    +9.96 ps      +6.05 ps      pass
+``lmt_client`` final shift  +1,725.81 ps   +1,814.93 ps  +8.44 ps      +11.07 ps     pass
+``lmt_tile`` final   func   +10.68 ps      +189.82 ps    +7.32 ps      +5.71 ps      pass
+``lmt_tile`` final   shift  +771.12 ps     +891.92 ps    +27.28 ps     +9.13 ps      pass
+==================== ====== ============== ============= ============= ============= =========
 
-The tile's hand-off is written and checked by the same rule, reading the partitions' Liberty from the hand-off
-folder. On the ninth pass's files (``make handoff WITH_FINAL=no``, then ``make final-handoff``) every level of
-both revisions gave ``HANDOFF PASS`` in both modes; the tile's ``func`` slack equals the writing session's, setup
-+5.95 ps at SS and hold +2.11 ps at FF (final tile: +10.07 ps and +2.11 ps), and the same figures as its
-sign-off.
+The tile's ``func`` setup slack at SS equals its sign-off's in both revisions (+10.35 and +10.68 ps); its hold
+slack at FF is 0.55 ps under sign-off's in the base revision and 0.06 ps over it in the final, from the delivered
+SPEF (section 2.2). The final client's files are the base
+client's.
 
 3. Outline and Pins
 ===================
@@ -230,13 +228,13 @@ Instance                        Size (um)             Origin (um)        Signal 
 ``u_client``                    475 x 11.88           7.488, 2.7         3,052 (below)
 =============================== ===================== ================== =================================
 
-A bank's pins form three groups along its south edge: sub-bank 0's responses, notices, pops, credits and errors
-at x = 2 to 36 um, the request and update buses, the scrub interval, ``clear_done`` and the clock, reset and scan
-pins at 38 to 78 um, and sub-bank 1's at 80 to 114 um. The client's lookup pins are on its south edge (M5), each client within its eighth. Its issue,
-credit and crossbar pins are on the north edge (M5) within the same eighth. Its clock, reset, ``table_ready`` and
-``scan_en`` enter at the middle of the north edge (x = 237.5 um), scan chain k at x = 59.375 (2k + 1) um, and
-the seed folds on the west edge (M4). The partition ports are specified in the interface specification,
-section 10.
+A bank's pins form three groups along its south edge: sub-bank 0's responses, notices, pops, credits and errors at
+x = 2 to 36 um, the request and update buses, the scrub interval, ``clear_done`` and the clock, reset and scan pins
+at 38 to 78 um, and sub-bank 1's at 80 to 114 um. The client's lookup pins are on its south edge (M5), each client
+within its eighth. Its issue, credit and crossbar pins are on the north edge (M5) within the same eighth. Its
+clock, reset, ``table_ready`` and ``scan_en`` enter at the middle of the north edge (x = 237.5 um), scan chain k at
+x = 59.375 (2k + 1) um, and the seed folds on the west edge (M4). The partition ports are specified in the
+interface specification, section 10.
 
 4. Clocks and Port Budgets
 ==========================
@@ -323,8 +321,8 @@ layers above    M6 to M9                   the top band's M6 signals and the gri
 =============== ========================== ===================================================
 
 ``make lmt_tile-targets`` checks the routed tile for cells, signal wires and supply shapes in the box, and
-``make targets-fails`` shows it rejecting each. On the routed tile of the eighth pass it found no instance and no
-net with routed or supply shapes on M1 to M5 in the box. The tile's LEF
+``make targets-fails`` shows it rejecting each. On the release run's routed tile it found no instance and no net
+with routed or supply shapes on M1 to M5 in the box. The tile's LEF
 obstructs every layer over the whole outline (section 2.3), so the box does not show in the abstract, and the
 chip's placement of the monitor must take it from this section.
 
@@ -334,8 +332,8 @@ chip's placement of the monitor must take it from this section.
 7.1 Tile Supply Pins
 --------------------
 
-The tile's supply pins are its M9 straps, which run north to south over the height of the core. They are listed below,
-for k = 0 to 22, from the tile's LEF of the fifth pass (the pins are frozen and equal the earlier passes').
+The tile's supply pins are its M9 straps, which run north to south over the height of the core. They are listed
+below, for k = 0 to 22, from the tile's LEF of the release run (the pins are frozen and equal the earlier passes').
 
 ====== ====== ========== ====================================== ==============
 Net    Layer  Width      x (um)                                 Straps
@@ -365,22 +363,21 @@ grid pins to its worst cell, and 2.0% in the top, from the M9 straps to the wors
 tile's analysis takes every M9 strap as an ideal source, so the chip's own drop down to the M9 straps comes on
 top of the tile's 3%.
 
-The measured drops and powers of the base revision are given below. All of them count the SRAMs at their typical
-view plus 3 mW each and are estimates. The partitions' figures come from their sign-off runs as repeated in the
-fifth pass, and the sums from ``make targets-ir`` on those runs and the tile's of the ninth pass.
+The measured drops and powers of the base revision are given below, from the sign-off runs of the release run of
+01f1b26 and ``make targets-ir`` on them. All of them count the SRAMs at their typical view plus 3 mW each and are
+estimates.
 
 ================================ ================================== ==========================================
 Figure                           Value                              Run
 ================================ ================================== ==========================================
-bank drop, VDD / VSS             0.31% / 0.22%, against 1.0%        bank sign-off, fifth pass
-client drop, VDD / VSS           0.24% / 0.21%, against 1.0%        client sign-off, fifth pass
-tile drop, VDD / VSS             0.85% / 0.54%, against 2.0%, at    tile sign-off, run record Ninth Pass
-                                 the client's west end
-bank and tile, VDD / VSS         1.160% / 0.763%, against 3.0%      IR sum on the runs above
-client and tile, VDD / VSS       1.093% / 0.748%, against 3.0%      IR sum on the runs above
-bank power at TT                 29.13 mW                           bank sign-off, fifth pass
-client power at TT               10.0 mW                            client sign-off, fifth pass
-tile power at TT                 138.4 mW, 126.5 mW of it in the    tile sign-off, run record Ninth Pass
+bank drop, VDD / VSS             0.25% / 0.24%, against 1.0%        bank sign-off, release run
+client drop, VDD / VSS           0.24% / 0.21%, against 1.0%        client sign-off, release run
+tile drop, VDD / VSS             0.85% / 0.54%, against 2.0%        tile sign-off, release run
+bank and tile, VDD / VSS         1.105% / 0.774%, against 3.0%      IR sum on the runs above
+client and tile, VDD / VSS       1.092% / 0.746%, against 3.0%      IR sum on the runs above
+bank power at TT                 29.32 mW                           bank sign-off, release run
+client power at TT               10.00 mW                           client sign-off, release run
+tile power at TT                 139.16 mW, 127.20 mW of it in the  tile sign-off, release run
                                  partitions
 ================================ ================================== ==========================================
 
@@ -428,16 +425,15 @@ Level          Routed database                               Views
 ``lmt_tile``   the base's routed tile, kept as it is where   written in the tree as for the bank, with the
                the final views leave timing within the swap  final bank's Liberty
                stage's reach (otherwise a change order),
-               then the swap and final stages
+               then the swap, fix and final stages
 ============== ============================================= ===============================================
 
-The final bank (run record Final Partitions) has an abstract identical byte for byte to the base bank's, and its
-timing views give a mean insertion delay of 276.7 ps at SS against the base bank's 250.7 ps. The tile's clock tree
-was balanced against the base bank's delay, and neither the change order nor the swap stage edits a clock net.
-The change order's log gives each partition's clock pin arrival plus its stated delay against the mean arrival at
-the top's registers: on the seventh pass's tile, +25.6 to +67.6 ps for the final banks and +11.7 ps for the client.
-The final views moved the tile's own slack by less than 0.1 ps (setup +10.0 ps, hold +2.0 ps on both), so the
-change order kept the routed tile.
+In the release run the final bank's abstract is identical byte for byte to the base bank's, and its timing views
+give a mean insertion delay of 263.8 ps at SS against the base bank's 246.4 ps. The tile's clock tree was balanced
+against the base bank's delay, and neither the change order nor the swap stage edits a clock net. On the final
+views the tile's own slack read setup +10.3 ps and hold +5.7 ps, within the change order's bars, so the change
+order kept the routed tile. The fix stage then buffered the one net over its slew bar and made 2 cells one flavour
+faster on paths into partition inputs, and moved no port register.
 
 9.2 Hand-off
 ------------
@@ -456,20 +452,20 @@ alone.
 9.3 Status
 ----------
 
-The final bank, the final client and the final tile give ``SIGNOFF PASS`` and are recorded in
-``runs/signoff.csv``. The figures are given below. The timing figures rest on the SRAM's typical view and are
-estimates.
+In the release run of 01f1b26 (run record Fourteenth Pass) the final bank, the final client and the final tile
+give ``SIGNOFF PASS``, with the figures of ``runs/signoff.csv``. The figures are given below. The timing figures
+rest on the SRAM's typical view and are estimates.
 
 ======================================== ================================ ========================================
 Figure                                   Value                            Run
 ======================================== ================================ ========================================
-final bank setup and hold                +16.3 ps at SS, +8.6 ps at FF    final bank sign-off, SIGNOFF PASS
-final bank utilization, routed           55.7%, at least 54%              final tree, target check
-final client setup and hold              +19.3 ps at SS, +6.1 ps at FF    final client sign-off, SIGNOFF PASS
-counted lookups per cycle                5.99, at least 5.0               final bank sign-off bench
-final tile setup and hold                +10.1 ps at SS, +2.1 ps at FF    final tile sign-off, SIGNOFF PASS,
-                                                                          ninth pass
-final tile power at TT                   140.9 mW                         final tile sign-off, ninth pass
-hand-off of both revisions               HANDOFF PASS, every level and    ``make handoff``, ninth pass
-                                         mode
+final bank setup and hold                +8.52 ps at SS, +1.52 ps at FF   final bank sign-off, release run
+final bank utilization, routed           56.1%, at least 54%              final target check, release run
+final client setup and hold              +19.26 ps at SS, +6.05 ps at FF  final client sign-off, release run
+counted lookups per cycle                5.99, at least 5.0               final bank sign-off bench, release run
+final tile setup and hold                +10.68 ps at SS, +5.65 ps at FF  final tile sign-off, release run
+final tile power at TT                   140.99 mW                        final tile sign-off, release run
+final tile drop, VDD                     0.852%, against 2.0%             final tile sign-off, release run
+hand-off of both revisions               HANDOFF PASS, every level and    ``make handoff`` on the release run's
+                                         mode                             databases (section 2.5)
 ======================================== ================================ ========================================

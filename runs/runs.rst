@@ -146,6 +146,15 @@ tile     sign-off    3f8daf0      +10.3    0         +5.95    0          0     4
 tile     flat        3f8daf0      +10.3    0         +6.0                                 thirteenth_pass
 tile fin sign-off    8565c2f      +10.7    0         +5.65    0          0     4,534      thirteenth_pass
 tile fin flat        8565c2f      +10.7    0         +3.3                                 thirteenth_pass
+bank     sign-off    01f1b26      +11.5    0         +2.0     0          0     4,403      fourteenth_pass
+client   sign-off    01f1b26      +19.3    0         +6.1     0          0     3,184      fourteenth_pass
+bank fin sign-off    01f1b26      +8.5     0         +1.5     0          0     4,753      fourteenth_pass
+tile     fix         01f1b26                                             0                fourteenth_pass
+tile     sign-off    01f1b26      +10.3    0         +5.95    0          0     4,533      fourteenth_pass
+tile     flat        01f1b26      +10.3    0         +6.0                                 fourteenth_pass
+tile fin fix         01f1b26                                             0                fourteenth_pass
+tile fin sign-off    01f1b26      +10.7    0         +5.65    0          0     4,534      fourteenth_pass
+tile fin flat        01f1b26      +10.7    0         +3.3                                 fourteenth_pass
 ======== =========== ============ ======== ========= ======== ========== ===== ========== =====================
 
 The thirteenth pass's final-tile fix row of 2248df3 is the run on the twelfth pass's base, and its flat row of
@@ -159,10 +168,10 @@ exactly with 8 threads.
 The tile rows of caee774 are its second floorplan. The tile netlist and the partition abstracts of that run are
 those of d4ac161.
 
-From the routed rows on, timing is at SS and FF together with propagated clocks, the routed partitions' final
-stage uses parasitics extracted with the kit's rules, and the sign-off row is sign-off's own. ``00d86b6 +`` is
-that commit with the RTL and pop-budget changes of cde2be6's parent, and ``landing`` is the commit that lands this
-pass, with the 12 ps hold margin and the tile's clock trunks. The first bank row of ``landing`` is the build before the
+From the routed rows on, timing is at SS and FF together with propagated clocks, the routed partitions' final stage
+uses parasitics extracted with the kit's rules, and the sign-off row is sign-off's own. ``00d86b6 +`` is that
+commit with the RTL and pop-budget changes of cde2be6's parent, and ``landing`` is the commit that lands this pass,
+with the 12 ps hold margin and the tile's clock trunks. The first bank row of ``landing`` is the build before the
 SRAM clock fix (runs/partitions_routed.rst); the last two are its rebuild.
 
 The rows of bb35fae are the second pass on the outline of plan 6.6 (``runs/second_pass.rst``). The first client
@@ -210,6 +219,10 @@ main's build then took.
 
 The commit named is the one whose RTL, constraints and flow the run used. The placement runs of d4ac161 ran on the
 flow scripts of that commit before a renamed variable and reworded comments, which change no command.
+
+The rows of 01f1b26 are the fourteenth pass (``runs/fourteenth_pass.rst``): the release run of main, one ``make
+-k -j3 signoff`` on a clean clone of that commit. Its databases equal main's build of the twelfth and thirteenth
+passes byte for byte, and so do its figures.
 
 The rows of ba5bc85 are the third pass (``runs/third_pass.rst``): the client on its 11.88 um strip with its own
 clock spine, and the tile with its band spine, the error events' second stage and the denser M7 and M8 straps.
